@@ -62,11 +62,16 @@ export SYNTH_OPERATIONS_ARGS  = -extra-map $(FLOW_HOME)/platforms/common/lcu_kog
 # Floorplan
 # ================================================================
 
-# setup.tcl turns the synthesized area, the utilization and the aspect
-# (width over height) into the outline.
-export CORE_UTILIZATION    = 53
-export CORE_ASPECT_WIDTH   = 1.2
-export CORE_MARGIN         = 10.08
+# The outline was fixed at RTL freeze from the synthesized area at 53%
+# starting utilization and an aspect of 1.2 (width over height), and is
+# no longer derived from each synthesis. The floorplan check holds each
+# synthesis to it within OUTLINE_UTILIZATION_SPREAD points.
+export DIE_AREA                   = 0 0 2153.76 1803.06
+export CORE_AREA                  = 10.08 11.34 2143.68 1791.72
+export OUTLINE_UTILIZATION        = 53
+export OUTLINE_UTILIZATION_SPREAD = 1.0
+export CORE_ASPECT_WIDTH          = 1.2
+
 export REMOVE_ABC_BUFFERS  = 1
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/setup.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -76,6 +81,9 @@ export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER   = Metal2
+
+# Every stage estimates wires with the layer values of layer_rc.tcl.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export MAX_ROUTING_LAYER   = Metal5
 
 # ================================================================
@@ -95,61 +103,10 @@ export PLACE_TNS_END_PERCENT   = 100
 export PLACE_SETUP_SLACK_MARGIN = 0.05
 export PLACE_REPAIR_ITERATIONS = 600
 
-# ================================================================
-# Clock tree
-# ================================================================
-
-# cts.tcl builds the core_clk trunk and then sets CTS_ARGS, which
-# repeats these values as flags. The cells' fanout limit of 8 binds the
-# tree too, so clusters hold at most 8 sinks. Buffers 400 um apart keep
-# the core tree within its insertion delay.
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TRUNK_BUFFER     = sg13g2_buf_16
-export CLOCK_TRUNK_PITCH      = 700
-export CTS_CLUSTER_SIZE       = 8
-export CTS_CLUSTER_DIAMETER   = 50
-export CTS_BUF_DISTANCE       = 400
-export CTS_EXTRA_ARGS        ?=
-export CLOCK_LEAF_SPAN        = 120
-export SRAM_CLOCK_LEAD        = 0.15
-export SRAM_CLOCK_REACH       = 400
-
 # Each later repair works the worst endpoints first and stops after a
 # fixed number of them (repair.tcl); runs of REBUFFER_RUN_LIMIT or more
 # rebuffer cells are taken out again.
-export CTS_REPAIR_ITERATIONS  ?= 600
 export REBUFFER_RUN_LIMIT      = 4
-
-# ================================================================
-# Routing
-# ================================================================
-
-# ORFS's own repair and antenna steps at global route are replaced by
-# post_grt.tcl, which repairs only when the slack calls for it and then
-# protects the antennas of the repaired nets too.
-export SKIP_INCREMENTAL_REPAIR      = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
-export GRT_REPAIR_ITERATIONS       ?= 150
-
-# The incremental route after a repair here stopped the stage twice on
-# the full design (GRT-0116, then EST-0005 with -allow_congestion), so
-# repair waits for the routed database (eco.tcl).
-export GRT_REPAIR                   = 0
-export GRT_ANTENNA_ITERATIONS       = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# ================================================================
-# ECO
-# ================================================================
-
-# eco.tcl repairs the routed database; hold endpoints left after
-# repair_timing get one delay cell each, up to ECO_HOLD_CELLS.
-export ECO_REPAIR_ITERATIONS ?= 600
-export ECO_HOLD_CELL          = sg13g2_dlygate4sd3_1
-export ECO_HOLD_CELLS         = 200
 
 # ================================================================
 # Reports
@@ -161,8 +118,11 @@ export ECO_HOLD_CELLS         = 200
 export SKIP_REPORT_METRICS = 1
 
 # ================================================================
-# Finish
+# Later stages
 # ================================================================
 
-# Decap cells break Metal1 rules once routed, so fill is fill alone.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The settings of the clock tree, routing and ECO stages are kept in
+# files of their own, so that a change there reruns only those stages.
+include $(FLOW_DIR)/clock.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/eco.mk

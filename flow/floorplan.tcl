@@ -76,10 +76,10 @@ foreach name {ref_window res_window weights ref_bins spectra fft_dl0 fft_dl1 fft
 # Height budget of the west half
 # ================================================================
 
-# From the bottom: the port band, the bin memories (pins up), a channel,
-# fft_dl2 (pins up), a channel shared with fft_dl1 (pins down), fft_dl0
-# back to back with it (pins up), a channel shared with the reference
-# window (pins down), the north row and the lane band. A first pass with
+# From the bottom: the port band, the bin memories (pins up), a channel
+# shared with fft_dl2 (pins down), fft_dl2, a channel for fft_dl1 (pins
+# down), fft_dl0 back to back with it (pins up), a channel shared with
+# the reference window (pins down), the north row and the lane band. A first pass with
 # the narrowest port band and channels measures the height left over,
 # which widens the port band first and then the two lower channels.
 set north_top    [snap_down [expr {$y1 - $lane_band - $halo}] $y0 $row_height]
@@ -128,8 +128,11 @@ place_sram spectra.macro  $spectra_x  $south_y MX
 
 # The samples enter under the reference window and leave above the bin
 # memories, so each stage's logic sits in the channel its macro faces.
+# The last delay line faces down, into the channel that holds the
+# engine's flop stages and the bin multiplier: facing up, its stage
+# split across the macro, and run 4 routed 243 nets round its ends.
 set engine_x [snap_up [expr {$x0 + $west_column + $halo}] $x0 $site_width]
-place_sram fft_dl2.macro $engine_x $fft_dl2_y MX
+place_sram fft_dl2.macro $engine_x $fft_dl2_y R0
 place_sram fft_dl1.macro $engine_x $fft_dl1_y R0
 place_sram fft_dl0.macro $engine_x $fft_dl0_y MX
 
@@ -178,7 +181,20 @@ foreach name {ref_window res_window weights ref_bins spectra fft_dl0 fft_dl1 fft
 # Keep-out and pins
 # ================================================================
 
-# Rows are cut under the macros and their halos; the channels keep theirs.
+# The strip between the bin memories' halos and the core's south edge
+# holds no cells. Logic placed there reached the memories' pins and the
+# logic north of them only round the macros' ends, on Metal5, in run 4
+# (301 such nets, most of the worst paths). The south ports are driven
+# from the channel between the two memories.
+foreach name {ref_bins spectra} {
+    set box [[$block findInst $name.macro] getBBox]
+    set blockage [odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - round($halo * $dbu))}] \
+        [$core yMin] [expr {min([$core xMax], [$box xMax] + round($halo * $dbu))}] [expr {[$box yMin] - round($halo * $dbu)}]]
+    puts [format "keep-out under %s: %.2f um high" $name [expr {double([$box yMin] - [$core yMin]) / $dbu - $halo}]]
+}
+
+# Rows are cut under the macros and their halos and under the keep-outs;
+# the channels keep theirs.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # The east pins go into the channels beside the east column, so the

@@ -35,13 +35,21 @@ set synth_cells  [[odb::dbDoubleProperty_find $block synthesized_cell_area] getV
 set synth_macros [[odb::dbDoubleProperty_find $block synthesized_macro_area] getValue]
 set start [expr {100.0 * ($synth_cells + $synth_macros) / ($core_width * $core_height)}]
 
-# Rounding the outline up to whole sites and rows may lower the start
-# by one row's and one site's share of the core, no more.
-set rounding [expr {100.0 * (1.0 - (1.0 - $row_height / $core_height) * (1.0 - $site_width / $core_width))}]
-if {$start > $::env(CORE_UTILIZATION) + 0.05 || $start < $::env(CORE_UTILIZATION) - $rounding - 0.05} {
-    fail [format "starting utilization %.2f%%, target %s%%" $start $::env(CORE_UTILIZATION)]
+# The outline was fixed at RTL freeze at the target utilization; a later
+# synthesis must stay within the spread of it.
+set target $::env(OUTLINE_UTILIZATION)
+set spread $::env(OUTLINE_UTILIZATION_SPREAD)
+if {abs($start - $target) > $spread} {
+    fail [format "starting utilization %.2f%%, target %s%% within %s points" $start $target $spread]
 }
 set aspect [expr {$core_width / $core_height}]
+foreach {name box} [list die $die core $core] {
+    set placed [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set fixed  [lrange $::env([string toupper $name]_AREA) 0 3]
+    foreach a $placed b $fixed {
+        if {abs($a - $b) > 0.005} { fail "$name area $placed, fixed at $fixed"; break }
+    }
+}
 if {abs($aspect - $::env(CORE_ASPECT_WIDTH)) > 0.01} {
     fail [format "core aspect %.3f, target %s" $aspect $::env(CORE_ASPECT_WIDTH)]
 }
@@ -61,11 +69,11 @@ puts [format "utilization: %.2f%% at the start, %.2f%% now (core %.2f x %.2f um)
 # ================================================================
 
 # Pins face the logic that uses them: the north row and the east column
-# face down, the bin memories face up, the delay lines face each other
-# in pairs and the first one faces the reference window.
+# face down, the bin memories face up, the first delay line faces the
+# reference window and the other two face down.
 set orientation {
     ref_window R0  out_buf R0  res_window R0  weights R0
-    fft_dl0    MX  fft_dl1 R0  fft_dl2    MX
+    fft_dl0    MX  fft_dl1 R0  fft_dl2    R0
     ref_bins   MX  spectra MX
 }
 set macros {}

@@ -7,6 +7,10 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/repair.tcl
 
+# The detailed-placement stage reads the platform's wire values again
+# after loading the design; the project's are put back.
+source $::env(LAYER_PARASITICS_FILE)
+
 estimate_parasitics -placement
 report_slack "before placement repair"
 # The detailed-placement stage does not see the later stages' repair

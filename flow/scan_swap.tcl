@@ -74,7 +74,7 @@ puts "scan: $swapped flip-flops replaced by scan flip-flops"
 # so the constraints are cleared and read again from the source file.
 sta::clear_sta
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # The flow leaves scan_en and test_mode free, so that their nets get
 # buffer trees and the shift paths are repaired too; each sign-off mode

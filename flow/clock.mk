@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------
+# clock.mk: ORFS settings of the clock tree stage
+# ----------------------------------------------------------------
+
+# ================================================================
+# Clock tree
+# ================================================================
+
+# cts.tcl builds the core_clk trunk and then sets CTS_ARGS, which
+# repeats these values as flags. The cells' fanout limit of 8 binds the
+# tree too, so clusters hold at most 8 sinks. Buffers 400 um apart keep
+# the core tree within its insertion delay.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_BUFFER     = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH      = 700
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 50
+export CTS_BUF_DISTANCE       = 400
+export CTS_EXTRA_ARGS        ?=
+export CLOCK_LEAF_SPAN        = 120
+export CLOCK_GATE_FANOUT      = 4
+export CLOCK_GATE_SPAN        = 40
+export SRAM_CLOCK_LEAD        = 0.15
+export SRAM_CLOCK_REACH       = 400
+export CTS_REPAIR_ITERATIONS ?= 600
