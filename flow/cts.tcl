@@ -146,35 +146,89 @@ for {set index 0} {$index <= $segments} {incr index} {
 # Clock gates
 # ================================================================
 
-# A clock gate left where placement put it can sit 300 um from the
-# registers that it gates, and its weak output then drives the whole
-# wire to the root of its subtree, with slow edges and a latency that
-# routing changes. Each gate is moved to the centre of its registers'
-# box, where the tree builder puts that root, so the strong buffers
-# upstream drive the long wire instead.
-set moved 0
-foreach inst [$block getInsts] {
-    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# A gate whose registers spread over a unit needs a subtree of its own
+# below its weak output, and the tree builder then delays every other
+# branch to match the latest such subtree. Each gate is therefore split
+# into copies that drive at most CLOCK_GATE_FANOUT registers within
+# CLOCK_GATE_SPAN, grouped by place, and every copy sits at the centre
+# of its group. The copies share the gate's clock, enable and test
+# enable. Four registers within 40 um keep the gate's output slew under
+# 150 ps at the typical corner.
+proc split_by_place {loads limit span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && max($width, $height) <= $span} { return [list $loads] }
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set loads  [lsort -integer -index $axis $loads]
+    set middle [expr {[llength $loads] / 2}]
+    if {[llength $loads] > $limit} {
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set middle [expr {int(ceil($groups / 2.0)) * [llength $loads] / $groups}]
     }
-    if {[llength $xs] < 2} continue
-    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    lassign [$inst getLocation] x y
-    if {abs($centre_x - $x) + abs($centre_y - $y) < 20 * $dbu} continue
-    $inst setLocation $centre_x $centre_y
-    $inst setPlacementStatus PLACED
-    incr moved
+    return [concat [split_by_place [lrange $loads 0 [expr {$middle - 1}]] $limit $span] \
+                   [split_by_place [lrange $loads $middle end] $limit $span]]
 }
-puts "clock gates: $moved moved to the centre of their registers"
+
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+set gate_limit $::env(CLOCK_GATE_FANOUT)
+set gate_span  [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+set gates  {}
+foreach inst [$block getInsts] {
+    if {[string match *lgcp* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set copies 0
+foreach inst $gates {
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set gated_net [$output getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {![llength $loads]} continue
+
+    set groups [split_by_place $loads $gate_limit $gate_span]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        if {$index == 0} {
+            set copy $inst
+        } else {
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr copies
+        }
+        lassign [group_centre $group] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+}
+global_connect
+puts "clock gates: [llength $gates] gates, $copies copies added, at most $gate_limit registers over $::env(CLOCK_GATE_SPAN) um each"
 detailed_placement
 
 # ================================================================
@@ -185,18 +239,25 @@ detailed_placement
 # (fastroute.tcl), so the tree is sized with their resistance.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# The tree builder takes its roots from the constraints' clocks and
-# walks down the trunk, whose nets have one sink each and are left as
-# they are, to the tap. Roots given by -clk_nets would leave every net
-# behind a clock gate without a tree in this release.
+# The tree is built from the tap and the lane and ring clock ports only.
+# Every gate copy drives its few registers directly, so the nets behind
+# the gates need no tree, and the gates are sinks of the same tree as
+# the ungated registers, one cell deeper. With every gate output left to
+# the tree builder, it gave each a tree of its own and delayed the rest
+# of the core tree to match the latest (run 4: 1.2 ns of delay buffers).
 #
 # CTS_ARGS replaces the flow's own tree arguments, so the cluster size
 # and buffer distance are given again here; the cells' fanout limit of
 # 8 binds the leaves, and tree_trim.tcl holds the nets above them to it.
+set roots [list [$tap_net getName]]
+foreach clock {lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk} {
+    lappend roots [[[$block findBTerm $clock] getNet] getName]
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers     $::env(CTS_BUF_DISTANCE)]
+    -distance_between_buffers     $::env(CTS_BUF_DISTANCE) \
+    -clk_nets                     $roots]
 if {[env_var_exists_and_non_empty CTS_EXTRA_ARGS]} {
     lappend ::env(CTS_ARGS) {*}$::env(CTS_EXTRA_ARGS)
 }

@@ -136,6 +136,63 @@ dict for {clock pins} $macros {
 }
 
 # ================================================================
+# Clock gates
+# ================================================================
+
+# Every gate with the registers that its output reaches through clock
+# buffers, their bounding box, and the arrivals at the gate and at its
+# registers. The latest gated branches set the tree's balancing.
+proc gate_registers {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+puts $out "\nclock gates, latest gated register first (arrivals in ns, box in um)"
+puts $out [format "%-52s %5s %7s %7s %7s %7s %7s" gate regs width height gate_clk reg_mean reg_max]
+set gate_rows {}
+foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set times {}
+    foreach iterm [gate_registers [$output getNet]] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [expr {double($x) / [$block getDbUnitsPerMicron]}]
+        lappend ys [expr {double($y) / [$block getDbUnitsPerMicron]}]
+        set time [arrival [get_pins [[$iterm getInst] getName]/CLK]]
+        if {$time ne ""} { lappend times $time }
+    }
+    if {![llength $times]} continue
+    lassign [stats $times] reg_min reg_mean reg_max
+    set gate_clk [arrival [get_pins [$inst getName]/CLK]]
+    if {$gate_clk eq ""} { set gate_clk -1 }
+    lappend gate_rows [list [$inst getName] [llength $xs] \
+        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] $gate_clk $reg_mean $reg_max]
+}
+foreach row [lsort -real -decreasing -index 6 $gate_rows] {
+    puts $out [format "%-52s %5d %7.1f %7.1f %7.3f %7.3f %7.3f" {*}$row]
+}
+
+# ================================================================
 # Slack
 # ================================================================
 
