@@ -428,8 +428,9 @@ the value of one cycle, never a mix.
 
 Each domain has its own asynchronous reset, which must stay asserted for at least the minimum length below, with every
 clock running. Assertion clears the domain's logic at once, apart from the sending registers of its crossings. The release
-is synchronized to the domain's clock in two stages, so the reset of a domain ends two of its clock cycles after the
-port's release. At each crossing the receiving side is also cleared by the sending domain's reset, whose assertion and
+is synchronized to the domain's clock in two stages, so the reset of a lane or the ring ends two of its clock cycles
+after the port's release. The core reset passes one more register stage, which copies it to the regions of the block, so
+it ends three core cycles after the release of ``core_rst_n``. At each crossing the receiving side is also cleared by the sending domain's reset, whose assertion and
 release both pass a two-stage synchronizer of the receiving clock and act as a synchronous clear. The sending side holds
 its Gray pointer, request and payload registers for a while after its reset asserts (two cycles in a lane or the ring
 domain, 48 cycles in the core domain), so that the receiving side has stopped before they change. The minimum lengths
@@ -452,7 +453,7 @@ Reset            Minimum   Effect of this reset alone
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first cycle after a reset has ended is
 accepted as normal: a ring packet whose first byte comes in the third ring_clk cycle after ``ring_rst_n`` is released is
-received, a residual sample in the third core_clk cycle after ``core_rst_n`` is released is treated as any other, and lane
+received, a residual sample in the fourth core_clk cycle after ``core_rst_n`` is released is treated as any other, and lane
 words from the third lane_clkN cycle after ``laneN_rst_n`` is released are searched for a comma.
 
 8 Registers

@@ -59,7 +59,9 @@ Setup uncertainty is 3% of the functional period (0.219 ns, 1.5 ns and 3.0 ns) a
 2.2 Resets
 ----------
 
-Each domain has its own asynchronous active-low reset, released through a two-stage synchronizer of its own clock. At
+Each domain has its own asynchronous active-low reset, released through a two-stage synchronizer of its own clock. The
+core reset reaches its twelve regions through one more register stage: twelve release copies, each placed with the region
+that it clears, all take the synchronizer's second stage, so they release together one cycle after it. At
 every crossing the receiving side is also cleared by the sending domain's reset, which passes a two-stage synchronizer
 of the receiving clock and acts as a synchronous clear. The sending side holds its Gray pointers, request and payload
 registers after its reset asserts, so that the receiving side has stopped before they change. A two-stage synchronizer
@@ -285,28 +287,32 @@ Die outline                  2,153.76 by 1,803.06 um, 3,883,359 um\ :sup:`2`
 
 Every SRAM has its pins on one long edge on Metal2, at the bottom in R0. Each macro is therefore placed R0 (pins south)
 or MX (pins north), facing the logic that uses it. Every macro keeps a 40 um halo, and every channel that macro pins
-face holds at least 60 um of rows (16 whole rows after snapping), so a channel between two macros is 140 um wide. The
-script finds the macros by instance name and snaps them to whole sites and rows. The positions below follow from those
-rules at the estimated outline, with the lower-left corner in core coordinates.
+face holds at least 60 um of rows (16 whole rows after snapping). The script finds the macros by instance name and snaps
+them to whole sites and rows. The positions below are those of the fixed outline, as the lower-left corner of each
+macro in die coordinates.
 
 =============  ======  ==========  ==========  ===========================================================
 Instance       Orient  x (um)      y (um)      Rule
 =============  ======  ==========  ==========  ===========================================================
-ref_window     R0      663.36      1,272.26    top 40 um below the lane band, east edge at x = 1,080
-out_buf        R0      1,196.64    1,254.07    top 40 um below the lane band, flush with the east edge
-res_window     R0      1,483.20    992.54      flush east, one channel below out_buf
-weights        R0      1,483.20    731.72      flush east, one channel below res_window
-ref_bins       MX      140.16      102.06      40 um above the port band, 40 um east of the west column
-spectra        MX      964.80      102.06      one halo east of ref_bins
-fft_dl2        R0      140.16      362.88      one channel above the south row
-fft_dl1        R0      140.16      642.60      one channel above fft_dl2
-fft_dl0        R0      140.16      922.32      one channel above fft_dl1
+ref_window     R0      293.28      1,480.16    top 40 um below the lane band, over fft_dl0's pin channel
+out_buf        R0      1,440.48    1,461.97    top 40 um below the lane band, flush with the east edge
+res_window     R0      1,727.04    1,198.26    flush east, one channel below out_buf
+weights        R0      1,727.04    933.66      flush east, one channel below res_window
+ref_bins       MX      49.92       109.62      40 um above the port band, at the west edge
+spectra        MX      1,358.88    109.62      flush with the east edge
+fft_dl2        R0      150.24      555.66      one channel above the south row, pins down into it
+fft_dl1        R0      150.24      1,016.82    one channel above fft_dl2, pins down into it
+fft_dl0        MX      150.24      1,194.48    back to back with fft_dl1, pins up to ref_window's channel
 =============  ======  ==========  ==========  ===========================================================
 
-The margins at the estimated outline are as follows. The top of fft_dl0 leaves 73 um to spare below ref_window's pin
-channel (31 um at FIT_MACS = 1). ref_window ends 116.6 um west of out_buf, which leaves 36.6 um of rows between the two
-halos, and no pins face that gap. The gap between ref_bins and spectra is a single halo and faces no pins either. The
-channels between the delay lines hold 62.0 to 62.75 um of rows after snapping.
+The channel between the south row and fft_dl2 is faced by the pins of ref_bins, spectra and fft_dl2. It holds the
+engine's last stage, its flop stages and the bin multiplier, so the transform output reaches the bin memories without
+crossing a macro. fft_dl2 faced up in run 4, and its stage logic then lay on both sides of it, with 243 nets routed round
+its ends. The port band under ref_bins and spectra is a placement keep-out (58.3 um high). In run 4 the placer filled it
+with 5,405 cells of the engine, estimator and regfile, whose nets reached the memories' pins and the logic north of
+them only round the macros' ends on Metal5, because the SRAMs block Metal1 to Metal4. Those nets carried most of the
+worst routed paths. The south ports are driven from the channel between ref_bins and spectra, and their wires run under
+the memories.
 
 7.3 Regions
 -----------
@@ -323,7 +329,8 @@ lane band            north edge, 150 um deep, lanes 0 to   lane_rx, core-side bu
                      3 west to east in 475 um quarters     registers and synchronizers
 west column          west edge, 100 um wide                ring_node, regfile, reset      46,800      137,382     34%
                                                            synchronizers, test ports
-port band            south edge, 60 um deep                DAC and tap output registers   7,200       113,990     6%
+port band            south edge, 60 um deep                keep-out under the bin         0           0           -
+                                                           memories
 engine               delay-line stack at x = 100 to 883,   fft                            304,200     490,645     62%
                      and rows east of it to x = 1,130
 centre               the rest, between the engine, the     link_align, capture,           422,300     687,261     61%

@@ -12,6 +12,7 @@ module reset_sync #(
 );
 
     logic stage1;
+    logic stage2;
 
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
@@ -21,25 +22,37 @@ module reset_sync #(
         end
     end
 
-    // Second stage, one copy per group of loads
-    // Every copy is a second stage of the same synchronizer, so all copies release
-    // in the same cycle. The copies are kept apart so that synthesis does not merge
-    // them, and each drives the reset of one region of the block.
-    for (genvar i = 0; i < COPIES; i++) begin : copy
-        logic stage2;
-
-        (* keep *)
-        always_ff @(posedge clk or negedge rst_n_in) begin
-            if (!rst_n_in) begin
-                stage2 <= 1'b0;
-            end else begin
-                stage2 <= stage1;
-            end
+    always_ff @(posedge clk or negedge rst_n_in) begin
+        if (!rst_n_in) begin
+            stage2 <= 1'b0;
+        end else begin
+            stage2 <= stage1;
         end
+    end
 
-        // Scan bypass
-        // In test mode the reset pin drives the domain directly, so the tester controls it.
-        assign rst_n_out[i] = test_mode ? rst_n_in : stage2;
+    // Scan bypass
+    // In test mode the reset pin drives the domain directly, so the tester controls it.
+    if (COPIES == 1) begin : single
+        assign rst_n_out = test_mode ? rst_n_in : stage2;
+    end else begin : copies
+        // Release copies
+        // Each copy drives the reset of one region of the block. The copies take the
+        // second stage, never the first, so they all release in the same cycle, one
+        // cycle after it. They are kept apart so that synthesis does not merge them.
+        for (genvar i = 0; i < COPIES; i++) begin : copy
+            logic release_copy;
+
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n_in) begin
+                if (!rst_n_in) begin
+                    release_copy <= 1'b0;
+                end else begin
+                    release_copy <= stage2;
+                end
+            end
+
+            assign rst_n_out[i] = test_mode ? rst_n_in : release_copy;
+        end
     end
 
 endmodule

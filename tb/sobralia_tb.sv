@@ -336,7 +336,7 @@ module sobralia_tb;
     // Asserts the core reset now and releases it on a falling edge. With a
     // nonzero access_edge the release is placed so that rising edge access_edge
     // after it ends a hop, and a lane_sysref pulse and a residual sample are
-    // driven for that edge. The reset ends at the second edge, so only a third
+    // driven for that edge. The reset ends at the third edge, so only a fourth
     // edge finds the core out of reset.
     task automatic core_reset(input real length_ns, input int access_edge);
         int release_cycle;
@@ -968,13 +968,16 @@ module sobralia_tb;
         ring.access.write_register(REG_COMMIT, 32'd1);
 
         // Core reset alone, over a lane word and over a ring request. The first
-        // lane_sysref pulse and residual sample come at the first, second or third
-        // rising edge after the release. The first two find the core still in
+        // lane_sysref pulse and residual sample come at one of the first four
+        // rising edges after the release. The first three find the core still in
         // reset, so the link must wait for a later pulse.
-        for (int step = 0; step < 6; step++) begin
+        // A residual sample in that cycle leaves no trace at the ports, because the
+        // first loop after a core reset begins with a correction that rewrites
+        // res_window. Only the lane_sysref pulse is judged.
+        for (int step = 0; step < 8; step++) begin
             int access_edge;
-            access_edge = 1 + step % 3;
-            if (step < 3) begin
+            access_edge = 1 + step % 4;
+            if (step < LANES) begin
                 @(posedge lane_clk[step]);
                 #(real'(step) * period_ns * 3.3 + 0.5);
             end else begin
@@ -982,7 +985,7 @@ module sobralia_tb;
                 while (ring.sending == 0) begin
                     @(negedge ring_clk);
                 end
-                repeat (3 * step - 2) @(posedge ring_clk);
+                repeat (3 * step - 5) @(posedge ring_clk);
                 #(29.0);
             end
             clocks.sysref_periodic = 1'b0;
@@ -995,7 +998,7 @@ module sobralia_tb;
             expect_true({acan_tap0, acan_tap1, acan_tap2, acan_tap3} == 80'd0, "taps not cleared by a core reset");
             ring.access.write_register(REG_RELEASE, 32'(release_phase));
             write_control(CONTROL_LINK | CONTROL_CANC);
-            if (access_edge < 3) begin
+            if (access_edge < 4) begin
                 restart_link_unchecked();
                 read_status(value);
                 expect_true((value & (STATUS_RUNNING | STATUS_ACTIVE)) == STATUS_ACTIVE,
