@@ -9,142 +9,185 @@ Sobralia-SIC Integration Notes
 1 Design
 ========
 
-Sobralia-SIC is a flat hard block (top module ``sobralia``) in IHP SG13G2. It receives the transmit samples over four
-lanes from the baseband, forwards them to the DAC path, and drives the cancellation samples to the receive front end and
-the tap words to the analog canceller. Ports, registers and behaviour are specified in the Sobralia-SIC Interface
-Specification, and the floorplan and clocking in the Sobralia-SIC Plan. These notes give what the chip team needs at the
-boundary. The figures measured at sign-off are given in the README and in the hand-off reports.
+Sobralia-SIC is a flat hard block (top module ``sobralia``) in IHP SG13G2, 2,153.76 by 1,803.06 um. It receives the
+transmit samples over four lanes from the baseband, forwards them to the DAC path, and drives the cancellation samples
+to the receive front end and the tap words to the analog canceller. Ports, registers and behaviour are specified in the
+Sobralia-SIC Interface Specification, and the floorplan and clocking in the Sobralia-SIC Plan. These notes give what the
+chip team needs at the boundary.
 
-2 Pins and Edges
-================
+Every figure below comes from run 4, the routed database of the frozen RTL, and will be replaced by those of the final
+run. Run 4 is not signed off (setup, hold and the core clock targets are missed inside the block). Its figures were
+taken on a copy whose three clock trunk buffers are renamed, with parasitics extracted by the view flow (section 8).
 
-The pins are grouped by interface and edge as listed below. North and south pins are on Metal2, east and west pins on
-Metal3, and their exact positions are in the LEF.
+2 Pins
+======
 
-=====  ==========================  =================================================================  ============
-Edge   Interface                   Ports, in order                                                    Clock
-=====  ==========================  =================================================================  ============
-north  lanes 0 to 3, west to east  per lane ``laneN_rst_n``, ``lane_clkN``, ``laneN_data[0]``         lane_clkN
-                                   to ``[19]``, centred on the lane's quarter of the edge
-east   residual in                 ``res_valid``, ``res_i[11:0]``, ``res_q[11:0]``, in the lower      core_clk
-                                   part of the edge
-east   cancellation out            ``canc_valid``, ``canc_i[15:0]``, ``canc_q[15:0]``, above the      core_clk
-                                   residual pins
-south  core clock corner           ``core_clk``, ``core_rst_n``, ``lane_sysref`` at the southwest     core_clk
-                                   corner
-south  DAC path                    ``dac_valid``, ``dac_i[15:0]``, ``dac_q[15:0]``                    core_clk
-south  analog canceller            ``acan_strobe``, ``acan_tap0[19:0]`` to ``acan_tap3[19:0]``        core_clk
-west   register ring               ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``,                   ring_clk
-                                   ``ring_in_data[7:0]``, ``ring_out_frame``, ``ring_out_data[7:0]``
-west   test                        ``test_mode``, ``scan_en``, ``scan_in[12:0]``, ``scan_out[12:0]``  shift clocks
-=====  ==========================  =================================================================  ============
+All signal pins are 0.30 by 1.00 um rectangles that touch the block edge. North and south pins are on Metal2, east and
+west pins on Metal3, and bit 0 of every bus has the lowest coordinate. The tables below give the pins of each edge with
+the position of their centres along it (x for north and south, y for east and west). The budget is the delay outside the
+block that the constraints allow. The slack is the block's margin at that budget in run 4, setup at the slow corner and
+hold at the worse of the two corners, in functional mode unless stated.
 
-``core_clk`` enters beside the synthesizer at the southwest corner. ``lane_sysref`` is a one-cycle pulse in the core_clk
-domain. The baseband's transmitter must take its multiframe phase from the same signal, because the fixed link latency
-rests on both ends sharing it.
+The north edge holds the four lanes, west to east.
 
-3 Clocks and Budgets
-====================
+=======================  ===  =====  ====================  =========  =========================  ==============
+Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
+=======================  ===  =====  ====================  =========  =========================  ==============
+``lane0_rst_n``          in   M2     216.48                async      5.0 ns to synchronizers    2.906
+``lane_clk0``            in   M2     221.28
+``lane0_data[19:0]``     in   M2     226.08 to 317.28      lane_clk0  changes 2.0 to 22.0 ns     26.750 / 1.124
+                                                                      after the clock's edge
+lane 1, same order       in   M2     755.04 to 855.84      lane_clk1  as lane 0
+lane 2, same order       in   M2     1,293.12 to 1,393.92  lane_clk2  as lane 0
+lane 3, same order       in   M2     1,831.68 to 1,932.48  lane_clk3  as lane 0
+=======================  ===  =====  ====================  =========  =========================  ==============
 
-The clocks and their targets at the boundary are listed below. Setup uncertainty is 3% of the functional period and 1.2
-ns in shift, and hold uncertainty is 50 ps.
+The east edge faces the receive front end.
 
-==================  ==========  =======  ===========  ==========================  ========================
-Clock               Functional  Shift    Setup        Insertion delay (target)    Skew (target)
+=======================  ===  =====  ====================  =========  =========================  ==============
+Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
+=======================  ===  =====  ====================  =========  =========================  ==============
+``res_valid``            in   M3     1,093.68              core_clk   input 3.6 ns               1.935 / 0.098
+``res_i[11:0]``          in   M3     1,096.20 to 1,123.92  core_clk   input 3.6 ns
+``res_q[11:0]``          in   M3     1,126.44 to 1,154.16  core_clk   input 3.6 ns
+``canc_valid``           out  M3     1,347.78              core_clk   output 3.3 ns              2.792 / 0.119
+``canc_i[15:0]``         out  M3     1,350.30 to 1,388.10  core_clk   output 3.3 ns
+``canc_q[15:0]``         out  M3     1,390.62 to 1,428.42  core_clk   output 3.3 ns
+=======================  ===  =====  ====================  =========  =========================  ==============
+
+The south edge holds the core clock corner, the DAC path and the analog canceller.
+
+=======================  ===  =====  ====================  =========  =========================  ==============
+Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
+=======================  ===  =====  ====================  =========  =========================  ==============
+``core_clk``             in   M2     20.16
+``core_rst_n``           in   M2     24.96                 async      5.0 ns to synchronizers    2.906
+``lane_sysref``          in   M2     29.76                 core_clk   input 3.6 ns               0.662 / 0.052
+``dac_valid``            out  M2     120.00                core_clk   output 2.9 ns              1.293 / 0.267
+``dac_i[15:0]``          out  M2     129.60 to 273.60      core_clk   output 2.9 ns
+``dac_q[15:0]``          out  M2     283.20 to 427.20      core_clk   output 2.9 ns
+``acan_strobe``          out  M2     436.80                core_clk   output 2.6 ns              2.491 / 0.292
+``acan_tap0[19:0]`` to   out  M2     446.40 to 1,204.80    core_clk   output 2.6 ns
+``acan_tap3[19:0]``
+=======================  ===  =====  ====================  =========  =========================  ==============
+
+The west edge holds the register ring and the test pins.
+
+=======================  ===  =====  ====================  =========  =========================  ==============
+Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
+=======================  ===  =====  ====================  =========  =========================  ==============
+``ring_clk``             in   M3     800.94
+``ring_rst_n``           in   M3     805.14                async      5.0 ns to synchronizers    2.906
+``ring_in_frame``,       in   M3     809.34 to 842.94      ring_clk   input 50 ns, 20 ns in      46.149 / 0.110
+``ring_in_data[7:0]``                                                 shift
+``ring_out_frame``,      out  M3     847.14 to 880.74      ring_clk   output 50 ns, 20 ns in     45.417 / 0.232
+``ring_out_data[7:0]``                                                shift
+``test_mode``            in   M3     884.94                           static in a test
+``scan_en``              in   M3     889.14                           held by the tester
+``scan_in[12:0]``        in   M3     893.34 to 943.74      chain's    12 ns in shift, 3.6 ns     shift: 25.166
+                                                           clock      otherwise                  / 0.018
+``scan_out[12:0]``       out  M3     947.94 to 998.34      chain's    12 ns in shift             shift: 24.974
+                                                           clock                                 / 0.284
+=======================  ===  =====  ====================  =========  =========================  ==============
+
+The lane pins of each lane run in the order ``laneN_rst_n``, ``lane_clkN``, ``laneN_data[0]`` to ``[19]`` at a pitch
+of 4.80 um. South pins of the DAC path and the taps have a pitch of 9.60 um, east pins 2.52 um and west pins 4.20 um.
+
+Every port is constrained with an ``sg13g2_buf_4`` driver and a 20 fF load, so a weaker driver or a heavier load must be
+checked at chip level. The core-clock budgets count from the mean arrival of ``core_clk`` at the block's registers, not
+from the pin, and the chip therefore balances the receive front end against the mean insertion delay of section 3. The
+lane data is timed at the pins against its own clock, so the lane trees are inside the block's budget. The lanes may
+arrive up to four words apart.
+
+Several inputs reach their first cell over a long wire (section 9), so their input capacitance is far above a cell's.
+The largest in run 4 are ``core_rst_n`` (954 fF), ``scan_in[12]`` (482 fF), ``ring_rst_n`` (388 fF), ``res_valid``
+(274 fF), ``lane_sysref`` (176 fF) and ``ring_clk`` (188 fF). The Liberty models give each pin's capacitance.
+
+3 Clocks
+========
+
+All six clocks are asynchronous to each other in functional mode. Setup uncertainty is 3% of the functional period and
+1.2 ns in shift, and hold uncertainty is 50 ps. The periods are listed below.
+
+==================  ==========  =======  ===========
+Clock               Functional  Shift    Setup
                                          uncertainty
-==================  ==========  =======  ===========  ==========================  ========================
-core_clk            7.272 ns    40 ns    0.219 ns     at most 2.7 ns              at most 0.6 ns
-lane_clk0 to 3      50 ns       40 ns    1.5 ns       at most 2.7 ns              at most 0.5 ns
-ring_clk            100 ns      40 ns    3.0 ns       none set                    none set
-==================  ==========  =======  ===========  ==========================  ========================
+==================  ==========  =======  ===========
+``core_clk``        7.272 ns    40 ns    0.219 ns
+``lane_clk0`` to 3  50 ns       40 ns    1.5 ns
+``ring_clk``        100 ns      40 ns    3.0 ns
+==================  ==========  =======  ===========
 
-The port budgets are listed below. Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load, so a weaker
-driver or a heavier load must be checked at chip level.
+The insertion delay of each clock is the arrival of its rising edge at the registers and SRAM clock pins, measured from
+the clock pin without derates. The figures of run 4 are given below, at the slow corner with maximum RC and at the fast
+corner with minimum RC. The targets are 2.7 ns insertion and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns for the
+lane clocks, at the slow corner. ``core_clk`` misses both in run 4.
 
-==========================================  ==========================================================================
-Ports                                       Budget
-==========================================  ==========================================================================
-``res_i``, ``res_q``, ``res_valid``         input delay 3.6 ns
-``lane_sysref``                             input delay 3.6 ns, as for the residual inputs
-``canc_i``, ``canc_q``, ``canc_valid``      output delay 3.3 ns
-``dac_i``, ``dac_q``, ``dac_valid``         output delay 2.9 ns
-``acan_tap0`` to 3, ``acan_strobe``         output delay 2.6 ns
-``laneN_data``                              changes 2.0 to 22.0 ns after the rising edge of ``lane_clkN`` at the pins
-``ring_in_*``, ``ring_out_*``               50 ns each way against ``ring_clk``
-``scan_in``, ``scan_out``                   12 ns each way, shift mode only
-==========================================  ==========================================================================
+==============  =======================  ==========  =======================  ==========
+Clock           Slow: min / mean / max   Slow skew   Fast: min / mean / max   Fast skew
+==============  =======================  ==========  =======================  ==========
+``core_clk``    2.641 / 2.975 / 3.536    0.895       1.118 / 1.348 / 1.679    0.561
+``lane_clk0``   1.051 / 1.127 / 1.243    0.192       0.443 / 0.495 / 0.546    0.104
+``lane_clk1``   1.020 / 1.111 / 1.195    0.175       0.450 / 0.498 / 0.589    0.140
+``lane_clk2``   0.927 / 1.095 / 1.139    0.213       0.387 / 0.491 / 0.567    0.179
+``lane_clk3``   1.078 / 1.118 / 1.207    0.130       0.471 / 0.489 / 0.523    0.052
+``ring_clk``    1.079 / 1.136 / 1.170    0.092       0.452 / 0.494 / 0.517    0.065
+==============  =======================  ==========  =======================  ==========
 
-The core-clock budgets count from the mean arrival of ``core_clk`` at the block's registers, not from the pin. The chip
-therefore balances the receive front end against the block's core insertion delay, which the hand-off clock report gives
-at each corner. The lane data is timed at the pins against its own clock, so the lane trees' insertion is inside the
-block's budget. The lanes may arrive up to four words apart.
+The nine SRAMs hang on the register tree. Their clock pins lead the mean register arrival by 0.009 to 0.204 ns at the
+slow corner, and lie between 0.084 ns ahead and 0.023 ns behind it at the fast corner.
 
 4 Resets
 ========
 
-Each reset is asynchronous and active low, and must be held for the minimum length below with every clock running.
-Resets may be asserted alone or together at any time, and each release is synchronized inside the block.
+Each domain has its own asynchronous, active-low reset, which must be held for the minimum length below with every clock
+running. The release is synchronized inside the block. Resets may be asserted alone or together at any time.
 
-================  ========  ===================================================================================
-Reset             Minimum   Effect
-================  ========  ===================================================================================
-``core_rst_n``    500 ns    clears the core. After the release the block clears weights, spectra and taps in
-                            256 cycles, and the link waits for ``lane_sysref`` and a new ILAS on every lane.
-``laneN_rst_n``   150 ns    returns lane N to comma search, stops the link and mutes the DAC path and the
-                            reference until a new release.
-``ring_rst_n``    300 ns    loses a ring packet in progress. The registers keep their values.
-================  ========  ===================================================================================
+================  ========  =============================  ===================================================
+Reset             Minimum   Reset ends after the release   Effect
+================  ========  =============================  ===================================================
+``core_rst_n``    500 ns    three ``core_clk`` cycles      clears the core. The block then clears weights, spectra
+                                                           and taps in 256 cycles, and the link waits for
+                                                           ``lane_sysref`` and a new ILAS on every lane.
+``laneN_rst_n``   150 ns    two ``lane_clkN`` cycles       returns lane N to comma search, stops the link and
+                                                           mutes the DAC path and the reference until a new
+                                                           release.
+``ring_rst_n``    300 ns    two ``ring_clk`` cycles        loses a ring packet in progress. The registers keep
+                                                           their values.
+================  ========  =============================  ===================================================
 
-No port accepts a transfer while the logic behind it is in reset, and an access in the first cycle after a release is
-accepted.
+No port accepts a transfer while the logic behind it is in reset. The first access after a reset has ended is accepted,
+for example a residual sample in the fourth ``core_clk`` cycle after ``core_rst_n`` rises. The third cycle is the
+register stage that copies the core reset to the regions of the block (Interface Specification, section 7). The run-4
+database predates that stage and releases the core two cycles after ``core_rst_n``.
 
-5 Modes
-=======
+The usual order after power-up is as follows.
 
-The block is signed off in the two modes below. ``test_mode`` is static.
+1. Hold every reset for its minimum length with every clock running, then release them.
+2. Send ``lane_sysref`` to the block and to the transmitter.
+3. Write RELEASE, CANC_OFFSET, LOOP, the other loop settings and P, then COMMIT.
+4. Set CONTROL.link_enable, let the transmitter send CGS and ILAS, and wait for STATUS.link_running.
+5. Set CONTROL.canc_enable and CONTROL.adapt_enable.
 
-=======  =============  ===========  ==================================================================
-Mode     ``test_mode``  ``scan_en``  Clocks
-=======  =============  ===========  ==================================================================
-func     0              0            as in section 3
-shift    1              1            all six clocks at 25 MHz
-=======  =============  ===========  ==================================================================
+5 Link Phase Reference
+======================
 
-Scan chains 0 to 7 are in the core domain, 8 to 11 in lanes 0 to 3 and 12 in the ring domain. In functional mode
-``scan_out`` is 0.
+``lane_sysref`` is a one-cycle pulse in the ``core_clk`` domain, with the 3.6 ns input budget of the residual inputs. A
+pulse sets the block's multiframe counter (0 to 109, one multiframe of 110 cycles) so that it reads 0 in the next cycle.
+The baseband's transmitter must take its multiframe phase from the same signal, because the fixed link latency rests on
+both ends sharing it. A pulse that agrees with the running count changes nothing, so a periodic ``lane_sysref`` at a
+multiple of 110 cycles is allowed. A pulse that moves the phase also restarts the hop's multiframe index.
 
-6 Supply
-========
+After every core reset a pulse must be sent before the link is enabled. The four elastic buffers are then released
+together at the RELEASE phase of the counter, once every lane is active and has buffered a word. A lane that is not
+ready at the first RELEASE phase after the first lane became active sets STATUS.late_lane, and the link waits for a new
+ILAS. The latency from the transmitter to the DAC path then varies by less than one core cycle (restart report of run 4:
+83 cycles in each of 20 restarts).
 
-The supply pins are VDD and VSS, drawn as vertical TopMetal1 straps of 4.0 um, a pair every 75.6 um across the whole
-height of the block. The block uses no other TopMetal1 shape and leaves TopMetal2 free for the chip. The chip should
-connect its TopMetal2 grid to each strap at every crossing, because the block's IR analysis holds the whole strap at the
-supply. The static IR limit of 3% per rail is counted from the TopMetal1 straps, so the chip's own drop down to them is
-budgeted at chip level on top of it.
-
-7 Hand-off Views
-================
-
-The top Makefile builds the hand-off views below from the signed-off database.
-
-=============  ======================================================================================================
-View           Content
-=============  ======================================================================================================
-GDS            the routed layout, with the kit's SRAM and cell layouts merged
-LEF            outline, signal pins with their layers, VDD and VSS on TopMetal1, obstructions on Metal1 to Metal5
-Liberty        timing model of the block for each mode at the slow corner (1.08 V, 125 C) and the fast corner
-               (1.32 V, -40 C, with the SRAM views at -55 C)
-Netlist        Verilog gate netlist after routing, with the scan chains and the SRAM instances
-SPEF           parasitics extracted at each corner
-SDC            ``constraints/sobralia_func.sdc`` and ``constraints/sobralia_shift.sdc``
-Reports        clock report (insertion and skew per clock and corner), Gray-bus report (bit spread and launch to the
-               first synchronizer at both corners), restart report (latency spread over 20 link restarts)
-=============  ======================================================================================================
-
-8 Firmware Settings
+6 Firmware Settings
 ===================
 
-Firmware reaches the registers over the ring (interface specification, section 8). The settings below have rules that
+Firmware reaches the registers over the ring (Interface Specification, section 8). The settings below have rules that
 the block cannot check.
 
 ===============  ====================================================================================================
@@ -166,7 +209,7 @@ COMMIT           Written after all loop settings (LOOP, MU, SXX_FLOOR, ENERGY_MI
                  COMMIT[0] reads 1, because that write is not part of the committed set. The first COMMIT after a core
                  reset is needed before any loop runs.
 P                P = (A\ :sup:`H` A + delta I)\ :sup:`-1` for the THETA and DELTA of the same commit, with the steering
-                 values of the interface specification, section 5.3, at unit magnitude over all 256 bins, so the
+                 values of the Interface Specification, section 5.3, at unit magnitude over all 256 bins, so the
                  diagonal of A\ :sup:`H` A is 256. Entry (r, c) is at 0x10 + 4r + c, real part in [31:16] and imaginary
                  part in [15:0], both Q18. No entry exceeds 1/delta in magnitude, and Q18 in 16 bits holds less than
                  0.125, so DELTA above 8.0 (0x0801 or more) keeps every entry representable.
@@ -185,10 +228,123 @@ THETA\ :sub:`t` is the delay of tap t in units of 12.5 ns, since one step is 1/1
 of THETA makes the next loop start with a fold and a correction, and a change of P or DELTA with a correction, so new
 settings take effect over a few hops.
 
-The usual order after power-up is as follows.
+7 Supply
+========
 
-1. Hold every reset for its minimum length with every clock running, then release them.
-2. Send ``lane_sysref`` to the block and to the transmitter.
-3. Write RELEASE, CANC_OFFSET, LOOP, the other loop settings and P, then COMMIT.
-4. Set CONTROL.link_enable, let the transmitter send CGS and ILAS, and wait for STATUS.link_running.
-5. Set CONTROL.canc_enable and CONTROL.adapt_enable.
+The supply pins VDD and VSS are 28 vertical TopMetal1 straps each, 4.0 um wide and the full height of the block. VSS
+straps start at x = 28.08 um and VDD straps at x = 40.08 um, both at a pitch of 75.6 um. The block has no other
+TopMetal1 shape and leaves TopMetal2 free, so the chip's TopMetal2 grid should connect to every strap wherever it
+crosses one.
+
+The static IR drop of run 4 is 0.27% (3.2 mV) on the worse rail at 136.9 mW, the power of the testbench's workload run
+at the typical corner. This figure is an estimate in one respect: the analysis holds every TopMetal1 strap at the supply
+along its whole length. The drop of the chip's own grid down to the straps adds to it, and the two together must stay
+within the 3% limit.
+
+8 Scan
+======
+
+Every register is a scan flip-flop on one of 13 chains, and no chain crosses a clock domain. In test mode
+(``test_mode`` = 1, static) the reset synchronizers pass the reset pins straight to the flip-flops and every clock gate
+is open. With ``scan_en`` = 1 all six clocks shift at 25 MHz (40 ns), and the tester holds every reset released. Each
+``scan_in`` and ``scan_out`` has 12 ns each way against its chain's clock, counted from the mean register arrival. In
+functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 4 are listed below (12,760
+flip-flops, all shifted in simulation).
+
+=========  ==============  =================================
+Chains     Clock           Length (flip-flops)
+=========  ==============  =================================
+0 to 7     ``core_clk``    1,352 each, except chain 7: 1,347
+8 to 11    ``lane_clk0``   451 each
+           to 3
+12         ``ring_clk``    145
+=========  ==============  =================================
+
+9 Hand-off Views
+================
+
+``make views`` builds the views below from the final database into the flow's work folder (``views``). The LEF and the
+four Liberty models are also committed in ``views/`` at the top of the project, and sign-off compares them with the ones
+just built. Sizes are those of run 4.
+
+=======================  ========  ====================================================================================
+View                     Size      Content, and what it leaves out
+=======================  ========  ====================================================================================
+``sobralia.gds``         123.5 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
+                                   has no metal density fill and no seal ring.
+``sobralia.v``           21.3 MB   Gate-level netlist of every instance, fill cells (``sg13g2_fill_1``,
+                                   ``sg13g2_fill_2``) and antenna diodes (``sg13g2_antennanp``) included. It has no
+                                   supply connections.
+``sobralia_logic.v``     14.2 MB   The same netlist without those physical-only cells (205,626 fill cells and 345
+                                   diodes in run 4). The kit has no tap or end cells, and the flow places no decap.
+``sobralia.lef``         56 kB     Outline, signal pins on their edges and layers, VDD and VSS on TopMetal1, and
+                                   obstructions over the whole block on Metal1 to Metal5. TopMetal1 is open between the
+                                   straps and TopMetal2 is free. It has no antenna data, so the chip must put an
+                                   ``sg13g2_antennanp`` beside each block input and each gate that a block output
+                                   drives.
+``sobralia_func_slow``,  0.25 MB   Timing model of one mode at one corner (slow: 1.08 V, 125 C, maximum RC; fast:
+``_func_fast``,          each      1.32 V, -40 C with the SRAMs at -55 C, minimum RC), each written with that corner
+``_shift_slow``,                   alone. It holds pin capacitances, setup and hold at each input, clock-to-output
+``_shift_fast`` (.lib)             tables against load, and the insertion delay of each clock pin. It leaves out OCV
+                                   derates, clock uncertainty, the drivers of the inputs, internal paths, and power.
+                                   Its setup and hold are single values that ignore the input slew, and one
+                                   clock-to-output table serves both the earliest and the latest arrival.
+``sobralia.spef``        111.6 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
+                                   extraction corner, nominal, and the flow's rule file is the same one, so the slow,
+                                   typical and fast corners share this extraction. The typical corner uses it as it
+                                   is.
+``sobralia_max.spef``,   111.6 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
+``sobralia_min.spef``    each      derives maximum and minimum RC from it. The slow and fast corners use them. They are
+                                   estimates, since the kit's own corner rules are uncalibrated.
+``sobralia_func.sdc``,   10 kB     The block's constraints as signed off. They source the sign-off command's
+``sobralia_shift.sdc``   each      ``sdc.tcl`` for the mean clock arrival and name cells inside the block, so they
+                                   serve flat timing with the netlist and SPEF, under the block instance's path.
+=======================  ========  ====================================================================================
+
+At the top, where the block is timed by its Liberty model, the chip applies the clocks and periods of section 3, the
+case values of each mode (``scan_en`` and ``test_mode`` at 0 in func and 1 in shift, and every reset at 1 in shift) and
+the budgets of section 2. The block's own exceptions are already inside the model.
+
+10 Timing Model Accuracy
+========================
+
+Each model was compared, port by port, with OpenSTA on the block itself at the same corner, with the same SPEF (``make
+model-check``). Both sides had every port driven by an ``sg13g2_buf_4``, a 20 fF load, zero port delays, no uncertainty
+and no derates. A port fails when the model lies more than 3% of the block's figure, or 10 ps where that is larger, from
+the block. The worst figure of each group in run 4 is given below in ns (block / model), with the worst port's
+difference over both corners and modes. The shift models agree with the func models on the functional ports.
+
+=================  ==========  =================  =================  ===============  =======
+Group              Figure      Slow               Fast               Worst port       Result
+=================  ==========  =================  =================  ===============  =======
+lanes              setup       -0.325 / -0.273    -0.243 / -0.234    +52 ps           fails
+lanes              hold        0.766 / 0.718      0.414 / 0.405      -56 ps           fails
+link reference     setup       -0.560 / -0.586    -0.484 / -0.475    -26 ps           fails
+link reference     hold        2.186 / 2.229      1.075 / 1.070      +43 ps           passes
+residual in        setup       -1.768 / -1.757    -0.898 / -0.895    +25 ps           passes
+residual in        hold        2.177 / 2.162      1.034 / 1.006      -28 ps           passes
+cancellation out   c2q max     3.860 / 3.917      1.693 / 1.723      +62 ps           passes
+cancellation out   c2q min     3.421 / 3.472      1.505 / 1.530      +51 ps           passes
+DAC path           c2q max     5.668 / 5.652      2.341 / 2.337      -19 ps           passes
+DAC path           c2q min     3.663 / 3.642      1.661 / 1.667      -21 ps           passes
+analog canceller   c2q max     4.813 / 4.870      2.003 / 2.030      +57 ps           passes
+analog canceller   c2q min     3.921 / 3.965      1.687 / 1.708      +44 ps           passes
+ring in            setup       -0.384 / -0.379    -0.191 / -0.207    +29 ps           fails
+ring in            hold        0.640 / 0.611      0.281 / 0.294      -31 ps           fails
+ring out           c2q max     2.617 / 2.632      0.990 / 1.032      +42 ps           fails
+ring out           c2q min     1.990 / 1.993      0.790 / 0.826      +36 ps           fails
+scan in            setup       0.368 / 0.523      0.272 / 0.318      +155 ps          fails
+scan in            hold        2.366 / 2.368      1.120 / 1.102      -142 ps          fails
+scan out (shift)   c2q max     4.647 / 4.632      2.001 / 1.999      -42 ps           passes
+scan out (shift)   c2q min     2.127 / 2.084      0.863 / 0.879      -43 ps           passes
+=================  ==========  =================  =================  ===============  =======
+
+The worst disagreement is at ``scan_in[12]``, slow corner: the model gives a setup time of 0.523 ns where the block has
+0.368 ns. Every group that fails has inputs whose first cell, or whose clock's first buffer, sits far from the pin:
+``scan_in[12]`` runs 1.2 mm to its flip-flop (482 fF), and ``ring_clk`` and ``lane_clk1`` reach buffers 1.2 mm and 0.5
+mm away. On such a wire the slew of the outside driver changes the delay inside, which single setup and hold values
+cannot follow, and the driver's delay into the lumped pin capacitance differs from its delay into the real wire. Outputs
+have long wires too (up to 490 fF on ``dac_q``), but their clock-to-output tables follow the load and agree within 3%.
+The fix is a buffer beside every input pin and a clock buffer beside every clock pin in the layout. Until it is made,
+the failing groups of the run-4 models are not to be relied on, and the chip times those ports flat with the netlist and
+SPEF.

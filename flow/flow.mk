@@ -47,17 +47,15 @@ RESIZE_INPUTS    = $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.
 PLACE_INPUTS     = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS)/config.mk \
                    $(FLOW_SCRIPTS)/place_repair.tcl $(FLOW_SCRIPTS)/repair.tcl
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/sobralia_func.sdc \
-                   $(FLOW_SCRIPTS)/config.mk $(addprefix $(FLOW_SCRIPTS)/,cts.tcl tree_trim.tcl sram_clocks.tcl post_cts.tcl \
+                   $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/clock.mk $(addprefix $(FLOW_SCRIPTS)/,cts.tcl tree_trim.tcl tree_balance.tcl sram_clocks.tcl post_cts.tcl \
                    repair.tcl)
-GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SCRIPTS)/config.mk \
+GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk \
                    $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl post_grt.tcl repair.tcl)
-ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SCRIPTS)/config.mk
-FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SCRIPTS)/config.mk
+ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk
+FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
-                   $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_SCRIPTS)/config.mk \
-                   $(addprefix $(FLOW_SCRIPTS)/,eco.tcl repair.tcl)
-VIEW_INPUTS      = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef \
-                   $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_SCRIPTS)/views.tcl
+                   $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk \
+                   $(FLOW_SCRIPTS)/eco.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl repair.tcl)
 
 # ================================================================
 # Stages
@@ -150,28 +148,6 @@ eco: $(call after,final)
 	@cat $(ECO_REPORTS)/clocks_eco_slow.txt $(ECO_REPORTS)/clocks_eco_typ.txt $(ECO_REPORTS)/clocks_eco_fast.txt
 
 # ================================================================
-# Hand-off views
-# ================================================================
-
-# Each timing model is written in a session with only its own corner
-# loaded, because with several loaded the fast model takes the slow
-# corner's clock-to-output times.
-view_model = $(STAGE) view_$(1) $(FLOW_STAMPS) $(VIEWS_DIR)/sobralia_$(1).lib $(VIEW_INPUTS) -- \
-    $(ORFS) run FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=views_$(1) CORNERS=$(1) \
-    VIEWS_DIR=$(VIEWS_DIR)
-
-views: $(call after,eco)
-	@mkdir -p $(VIEWS_DIR)
-	@$(call view_model,slow)
-	@$(call view_model,typ)
-	@$(call view_model,fast)
-	cp $(ECO_RESULTS)/6_final.gds  $(VIEWS_DIR)/sobralia.gds
-	cp $(ECO_RESULTS)/6_final.v    $(VIEWS_DIR)/sobralia.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/sobralia.spef
-	cp $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_ROOT)/constraints/sobralia_shift.sdc $(VIEWS_DIR)/
-	@ls -l $(VIEWS_DIR)
-
-# ================================================================
 # Checks
 # ================================================================
 
@@ -189,3 +165,5 @@ floorplan-check: gpl
 
 early: gpl
 	cd $(FLOW_ROOT) && signoff run signoff/sobralia.toml --early $(EARLY_ODB)
+
+include $(FLOW_SCRIPTS)/views.mk

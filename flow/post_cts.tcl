@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/repair.tcl
 source $flow_dir/tree_trim.tcl
+source $flow_dir/tree_balance.tcl
 source $flow_dir/sram_clocks.tcl
 
 # ================================================================

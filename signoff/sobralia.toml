@@ -172,3 +172,29 @@ reason = "four-phase acknowledge level"
 scheme = "qualified"
 from   = ["regfile.rdata"]
 reason = "read data, held from before the acknowledge rises until the request falls"
+
+# ================================================================
+# Hand-off views
+# ================================================================
+
+# The committed abstract and timing models, against the ones that
+# make views has just built
+[[rebuilt]]
+committed = "views/sobralia.lef"
+built     = "$flow/views/sobralia.lef"
+
+[[rebuilt]]
+committed = "views/sobralia_func_slow.lib"
+built     = "$flow/views/sobralia_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/sobralia_func_fast.lib"
+built     = "$flow/views/sobralia_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/sobralia_shift_slow.lib"
+built     = "$flow/views/sobralia_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/sobralia_shift_fast.lib"
+built     = "$flow/views/sobralia_shift_fast.lib"
