@@ -366,7 +366,14 @@ ring, ``test_mode``, ``scan_en`` and the scan ports.
 
 ``core_clk`` enters at the southwest corner. A buffered trunk with double width and double spacing runs north on Metal4
 in the west column, where no macro blocks Metal4, to mid-height (y = 792 um), and then east on Metal5 to the core's
-centre at x = 950 um, 1,742 um in all. A tree built by the flow takes the clock from the centre to every sink. The
+centre at x = 950 um, 1,742 um in all. A tree built by the flow takes the clock from the centre to every sink.
+
+Each clock gate is split in the flow into copies that clock at most four registers within 40 um, each copy at the centre
+of its group and sharing the gate's clock, enable and test enable. The copies are sinks of the same tree as the ungated
+registers, so a gated register is one gate below the tree's leaves and an ungated one directly on them, and no gated
+branch has a subtree of its own for the rest of the tree to wait for. A copy's output then stays under 150 ps of slew at
+the typical corner. The leaves that still arrive more than 0.25 ns ahead of the latest ones get up to three buffers in
+front of their drivers. The
 farthest sinks are the core-side registers of lane 3 in the north-east, about 3.1 mm from the entry and up to 3.3 mm at
 the corner. The targets at the slow corner are at most 2.7 ns of insertion delay and 0.6 ns of skew, which allows about
 0.8 ns per mm of route including the leaf levels.
@@ -378,7 +385,8 @@ The nine macros have 13 clock pins (A_CLK on each single-port macro, A_CLK and B
 the middle of the pin edge. They hang on the register tree and are part of the same 0.6 ns skew window. The skew window
 holds the spread of the register sinks and the advance of the macro pins together, so with the registers kept within 0.3
 ns the macro clocks may arrive at most about 0.3 ns ahead of the registers. The advance also gives the read path the
-same time.
+same time. The flow hangs each macro clock pin on the nearest ungated branch that leads the mean register arrival by
+about 0.05 ns, because the macro pins are the earliest sinks and set the skew.
 
 The kit's slow-corner views require up to 1.08 to 1.20 ns of hold on the data and mask inputs and up to 1.38 ns on the
 address at the slowest input slew. The advance covers only part of that, and delay cells from the reserve of section 7.3

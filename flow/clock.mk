@@ -25,6 +25,6 @@ export CLOCK_GATE_SPAN        = 40
 export CLOCK_BALANCE_WINDOW   = 0.25
 export CLOCK_BALANCE_ROUNDS   = 3
 export CLOCK_BALANCE_BUFFER   = sg13g2_buf_8
-export SRAM_CLOCK_LEAD        = 0.15
+export SRAM_CLOCK_LEAD        = 0.05
 export SRAM_CLOCK_REACH       = 400
 export CTS_REPAIR_ITERATIONS ?= 600

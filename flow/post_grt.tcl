@@ -4,33 +4,38 @@
 
 source [file join [file dirname [info script]] repair.tcl]
 
+# Legalize the repaired cells and route again only the nets that the
+# legalizer moved, as the stock flow does.
+proc legalize_and_reroute {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+}
+
 # ================================================================
 # Timing repair
 # ================================================================
 
-# Setup reads worse on global-route parasitics than after the tree, so
-# the repair runs here only when GRT_REPAIR is set and a check fails; the
-# changed nets are routed again incrementally.
+# The resizer reroutes the nets that it changes itself while the
+# parasitics come from global routing. Opening an incremental route
+# around the repair as well stopped run 4 twice (GRT-0116, EST-0005),
+# so only the legalization after each repair is routed incrementally.
 estimate_parasitics -global_routing
 report_slack "at global route"
 
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$::env(GRT_REPAIR) && ($setup_slack < 0.0 || $hold_slack < 0.0)} {
-    global_route -start_incremental
+if {$::env(GRT_REPAIR)} {
     repair_design -match_cell_footprint
-    if {$setup_slack < 0.0} {
-        repair_setup $::env(GRT_REPAIR_ITERATIONS) 0
-    }
+    legalize_and_reroute congestion_post_repair_design.rpt
+    estimate_parasitics -global_routing
+    report_slack "after design repair at global route"
+
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+        -max_iterations $::env(GRT_REPAIR_ITERATIONS) -match_cell_footprint -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
         -match_cell_footprint -verbose
-    detailed_placement
-    # Repair buffers can leave a few edges over capacity, which detailed
-    # routing clears; the congestion report keeps where they are.
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+    legalize_and_reroute congestion_post_repair_timing.rpt
     estimate_parasitics -global_routing
-    report_slack "after repair at global route"
+    report_slack "after timing repair at global route"
 }
 
 # ================================================================
@@ -41,3 +46,4 @@ repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 estimate_parasitics -global_routing
+report_slack "after antenna repair"

@@ -12,12 +12,11 @@
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
-export GRT_REPAIR_ITERATIONS       ?= 150
+export GRT_REPAIR_ITERATIONS       ?= 400
 
-# The incremental route after a repair here stopped the stage twice on
-# the full design (GRT-0116, then EST-0005 with -allow_congestion), so
-# repair waits for the routed database (eco.tcl).
-export GRT_REPAIR                   = 0
+# Repair at global route sees the detours round the macros that the
+# placement estimate cannot, so it runs here, with an iteration limit.
+export GRT_REPAIR                   = 1
 export GRT_ANTENNA_ITERATIONS       = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

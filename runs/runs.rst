@@ -243,3 +243,68 @@ capture register's clock arrives about 0.7 ns later, through the delay buffers o
     estimator.dh.divider[0].carry_sxe[7]$_DFF_P_/CLK                 2.517
     estimator.dh.divider[0].carry_sxe[7]$_DFF_P_/Q    delay 0.330    2.847
     estimator.kept_part[9]$_DFF_P_/SCD                               2.847   slack -0.422
+
+6 Run 5: reset copies, macro shadows, wire values and gate copies
+=================================================================
+
+Run 5 takes the RTL with the core reset's single second stage (the crossings item of run 4) through the flow with the
+causes of run 4's losses removed. A study of run 4's databases found that its routed netlist still timed at -0.793 ns
+with placement parasitics, so the fall to -5.252 ns came from the parasitics, in two parts:
+
+* 836 nets had a driver and a load on opposite sides of an SRAM. The SRAMs block Metal1 to Metal4 and all their pins lie
+  on one Metal2 edge, so these nets were routed round the macros' ends on Metal5, at 2.25 times their HPWL (868 mm for
+  350 mm), against 1.04 for every other net. 165 of the 200 worst paths and 198 of the 222 nets with sign-off slew or
+  capacitance misses held one. The crossings were mostly fft_dl2 (243: the stage logic lay on both sides of the macro,
+  whose pins faced up), spectra (224) and ref_bins (77), where 5,405 cells sat in the port band under the memories.
+* The platform's layer values give Metal5 0.086 fF/um against 0.172 fF/um extracted, and the vias 2 ohm against 20. No
+  flow step applied the 1.12 capacitance scaling with which sign-off reads the slow corner. With values fitted to run
+  4's extraction, run 4's global-route database reads -5.164 ns against the -5.252 ns signed off.
+
+The fixes were a placement keep-out in the port band under ref_bins and spectra (58.3 um high), fft_dl2 turned to face
+down into the channel that holds its stage logic, and the fitted layer values, scaled per corner, in every stage
+(``flow/layer_rc.tcl``). The outline is the frozen one, now written into the flow. Synthesis gave 1,290,013 um\ :sup:`2`
+of cells (52.9% starting utilization). Placement and its repair gave::
+
+    [INFO FLW-0961] before placement repair: setup WNS -1.283 ns TNS -125.2 ns, hold WNS -0.621 ns TNS -91.1 ns
+    [INFO FLW-0961] after placement repair: setup WNS -0.065 ns TNS -0.1 ns, hold WNS -0.621 ns TNS -91.3 ns
+    setup at slow: WNS -0.065 ns, TNS -0.065 ns, 1 failing endpoints
+    hold at fast, ideal clocks: worst 0.274 ns
+
+The floorplan and flow checks passed on the placed database (62.08% utilization).
+
+6.1 Clock tree
+--------------
+
+The run-4 tree delayed the ungated registers by twelve buffers to match its latest gated branch. The clock report's
+new gate table showed the gates that set it: several drove 32 to 88 registers spread over up to 700 by 300 um
+(``regfile.fit[*].p_register``, ``fitter.unit[1].mac.tap[*].acc_gate``), each through a subtree of its own. Tree
+variants were built on run 4's placement, four threads each, with the same repair after the tree (slow corner,
+placement parasitics, clock report of the CTS stage):
+
+=====================================================  =========  =====  ==================  =================
+Variant                                                Insertion  Skew   Clock-pin slew      Setup after repair
+=====================================================  =========  =====  ==================  =================
+run-4 script with the tree trim and gate moves         2.571      0.626  0.114               -0.159
+gates split to 8 registers, gated nets given trees     2.762      0.641  0.114               -0.685
+gates split within 100 um, gated nets given trees      2.897      0.821  0.241               -3.054
+gates split to 8 within 100 um, tree from roots only   2.156      0.496  0.401               -0.299
+gates split to 6 within 60 um, tree from roots only    2.262      0.549  0.268               -0.355
+gates split to 4 within 40 um, tree from roots only    2.170      0.455  0.232 (0.143 typ)   -0.211
+=====================================================  =========  =====  ==================  =================
+
+``-delay_buffer_derate 0`` changed nothing. The last variant became the flow's: every gate is copied per group of at
+most four registers within 40 um, and the tree is built from the clock roots only, so each copy is a sink of the same
+tree as the ungated registers. On run 5's placement it gave 2.404 ns and 0.740 ns: the ungated registers came 0.2 ns
+ahead of the gated ones, and the macro pins ahead of both. Buffers in front of the drivers of the early leaves
+(``flow/tree_balance.tcl``, three rounds, 1,200 buffers) and a macro clock lead of 0.05 ns in place of 0.15 ns then gave:
+
+=========  =========  =========  =====  =========  ==============================
+Corner     Clock      Insertion  Skew   SRAM lead  Verdict
+=========  =========  =========  =====  =========  ==============================
+slow       core_clk   2.448      0.543  0.071      meets 2.7 and 0.6 ns
+slow       lane_clk0  1.212      0.305  n/a        meets 2.7 and 0.5 ns
+fast       core_clk   1.215      0.307  0.019
+=========  =========  =========  =====  =========  ==============================
+
+Buffers placed in front of the early leaves' registers instead of their drivers added up to 0.9 ns on heavy leaves and
+were dropped. Setup after the tree and its repair was -0.395 ns (TNS -2.3 ns), and hold +0.032 ns.
