@@ -156,3 +156,63 @@ selftest-utilization:
 selftest-restart-report: $(CHECKS_SELFTEST)/broken_scan.v
 	$(call checks_expect_failure,restart_spread,FAIL restart latency spread 2,$(CHECKS_RESTART_BROKEN)/restart_spread.log)
 	$(call checks_expect_failure,restart_garbled,line 8 not parsed,$(CHECKS_RESTART_BROKEN)/restart_garbled.log)
+
+# ================================================================
+# Pictures
+# ================================================================
+
+# Layout pictures for runs/ and the README. Each is redrawn only when
+# its database, its scripts or its caption changed (flow/stage.sh).
+# The routed picture comes from the ECO stage's GDS once it exists.
+PICTURES_RESULTS    ?= $(CHECKS_ROOT)/build/flow/results/ihp-sg13g2/sobralia
+PICTURES_PLACED_ODB ?= $(PICTURES_RESULTS)/base/3_place.odb
+PICTURES_CTS_ODB    ?= $(PICTURES_RESULTS)/base/4_cts.odb
+PICTURES_GDS        ?= $(firstword $(wildcard $(PICTURES_RESULTS)/eco/6_final.gds) $(PICTURES_RESULTS)/base/6_final.gds)
+PICTURES_DIR        ?= $(CHECKS_ROOT)/runs
+PICTURES_WORK       ?= $(CHECKS_ROOT)/build/pictures
+PICTURES_RUN        ?=
+PICTURES_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+PICTURES_STAGE       = $(CHECKS_ROOT)/flow/stage.sh
+
+.PHONY: pictures picture-place picture-clock picture-route
+
+pictures: picture-place picture-clock picture-route
+
+comma := ,
+
+# $(call picture_caption,name,words): a caption file that changes only
+# when its words do, so that the stage hash sees a new caption
+define picture_caption
+	@mkdir -p $(PICTURES_WORK) $(PICTURES_DIR)
+	@echo "$(if $(PICTURES_RUN),$(PICTURES_RUN)$(comma) )$(2)" > $(PICTURES_WORK)/$(1)_caption.new
+	@cmp -s $(PICTURES_WORK)/$(1)_caption.new $(PICTURES_WORK)/$(1)_caption.txt \
+	    || mv $(PICTURES_WORK)/$(1)_caption.new $(PICTURES_WORK)/$(1)_caption.txt
+endef
+
+picture-place:
+	$(call picture_caption,place,placed)
+	@$(PICTURES_STAGE) picture_place $(PICTURES_WORK)/stamps $(PICTURES_DIR)/place.png $(PICTURES_PLACED_ODB) \
+	    $(PICTURES_WORK)/place_caption.txt $(addprefix $(CHECKS_SCRIPTS)/,layout_dump.tcl layout_png.py clock_png.py) -- \
+	    bash -c "DUMP_ODB=$(PICTURES_PLACED_ODB) DUMP_TXT=$(PICTURES_WORK)/place.txt \
+	        $(CHECKS_ROAD) $(CHECKS_SCRIPTS)/layout_dump.tcl > $(PICTURES_WORK)/place_dump.log 2>&1 \
+	        || { tail -5 $(PICTURES_WORK)/place_dump.log; exit 1; }; \
+	        $(PICTURES_PYTHON) $(CHECKS_SCRIPTS)/layout_png.py $(PICTURES_WORK)/place.txt $(PICTURES_DIR)/place.png \
+	        --caption \"\$$(cat $(PICTURES_WORK)/place_caption.txt)\""
+
+picture-clock:
+	$(call picture_caption,clock,core_clk after the clock tree stage)
+	@$(PICTURES_STAGE) picture_clock $(PICTURES_WORK)/stamps $(PICTURES_DIR)/clock_tree.png $(PICTURES_CTS_ODB) \
+	    $(PICTURES_WORK)/clock_caption.txt $(addprefix $(CHECKS_SCRIPTS)/,clock_dump.tcl clock_png.py) -- \
+	    bash -c "DUMP_ODB=$(PICTURES_CTS_ODB) DUMP_TXT=$(PICTURES_WORK)/clock.txt \
+	        $(CHECKS_ROAD) $(CHECKS_SCRIPTS)/clock_dump.tcl > $(PICTURES_WORK)/clock_dump.log 2>&1 \
+	        || { tail -5 $(PICTURES_WORK)/clock_dump.log; exit 1; }; \
+	        grep '^clock_dump' $(PICTURES_WORK)/clock_dump.log; \
+	        $(PICTURES_PYTHON) $(CHECKS_SCRIPTS)/clock_png.py $(PICTURES_WORK)/clock.txt $(PICTURES_DIR)/clock_tree.png \
+	        --caption \"\$$(cat $(PICTURES_WORK)/clock_caption.txt)\""
+
+picture-route:
+	$(call picture_caption,route,routed$(comma) from the GDS)
+	@$(PICTURES_STAGE) picture_route $(PICTURES_WORK)/stamps $(PICTURES_DIR)/route.png $(PICTURES_GDS) \
+	    $(PICTURES_WORK)/route_caption.txt $(addprefix $(CHECKS_SCRIPTS)/,gds_png.py clock_png.py) -- \
+	    $(PICTURES_PYTHON) $(CHECKS_SCRIPTS)/gds_png.py $(PICTURES_GDS) $(PICTURES_DIR)/route.png \
+	    --caption "$$(cat $(PICTURES_WORK)/route_caption.txt)"
