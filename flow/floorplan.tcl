@@ -193,6 +193,18 @@ foreach name {ref_bins spectra} {
     puts [format "keep-out under %s: %.2f um high" $name [expr {double([$box yMin] - [$core yMin]) / $dbu - $halo}]]
 }
 
+# The west column beside fft_dl1 and fft_dl0 is a pocket between the
+# core's edge and the stack, and every net that crosses the stack west
+# of its east end runs upright through it. In run 5 the placer filled it
+# with lane 0's buffer storage and read logic, and 316 nets then routed
+# 4 to 6 mm round the stack. The pocket holds no cells.
+set pocket_x0 [$core xMin]
+set pocket_x1 [expr {round(($engine_x - $halo) * $dbu)}]
+set pocket_y0 [expr {round(($fft_dl1_y - $halo) * $dbu)}]
+set pocket_y1 [expr {round(($fft_dl0_y + $height(fft_dl0) + $halo) * $dbu)}]
+odb::dbBlockage_create $block $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1
+puts [format "keep-out in the west column: %.2f to %.2f um" [expr {double($pocket_y0) / $dbu}] [expr {double($pocket_y1) / $dbu}]]
+
 # Rows are cut under the macros and their halos and under the keep-outs;
 # the channels keep theirs.
 cut_rows -halo_width_x $halo -halo_width_y $halo

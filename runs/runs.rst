@@ -308,3 +308,26 @@ fast       core_clk   1.215      0.307  0.019
 
 Buffers placed in front of the early leaves' registers instead of their drivers added up to 0.9 ns on heavy leaves and
 were dropped. Setup after the tree and its repair was -0.395 ns (TNS -2.3 ns), and hold +0.032 ns.
+
+6.2 Global route
+----------------
+
+Global routing of run 5 had no overflow (Metal2 62.8%, Metal3 57.7%, Metal4 29.8%, Metal5 23.2%), and the repair of
+``flow/post_grt.tcl`` ran through without a router error, but the slack read with the fitted layer values was far worse
+than at the tree::
+
+    [INFO FLW-0961] at global route: setup WNS -20.427 ns TNS -1006.2 ns, hold WNS -0.324 ns TNS -15.5 ns
+    [INFO FLW-0961] after design repair at global route: setup WNS -9.078 ns TNS -954.4 ns, hold WNS -0.295 ns TNS -8.2 ns
+    [INFO FLW-0961] after timing repair at global route: setup WNS -27.659 ns TNS -488.2 ns, hold WNS -0.068 ns TNS -0.1 ns
+
+The worst paths all ran through lane 0's elastic buffer, from its storage to ``link_align.ebuf_read0.word``, through
+cells such as ``_232154_`` (a221oi_1) driving 754 fF. Those cells sat in the west column beside fft_dl1 and fft_dl0
+(x = 12 to 75 um, y = 960 to 1,340 um), and their nets' route guides ran 5.4 mm for 300 um of HPWL. A count over every
+net found 316 nets with guides longer than three times their HPWL plus 200 um, nearly all with both ends in that part
+of the west column, tie-cell nets among them (``net9088``: 6.6 mm for 298 um). The column is a pocket between the core's
+edge and the delay-line stack, 100 um wide, and every net that crosses the stack west of its east end runs upright
+through it, so the router found no capacity there and went round the stack. The placer had filled it with lane 0's
+buffer storage and read logic. The core tree also read 3.182 ns and 1.076 ns there, with clock-pin slews of 0.83 ns.
+
+The pocket (x up to 110 um, y = 976.8 to 1,371.5 um) is now a placement keep-out, and run 6 repeats the run from the
+floorplan with it.
