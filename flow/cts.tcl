@@ -239,7 +239,8 @@ detailed_placement
 # (fastroute.tcl), so the tree is sized with their resistance.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# The tree is built from the tap and the lane and ring clock ports only.
+# The tree is built from the tap and the lane and ring clocks' root
+# buffers beside their pins (port_buffers.tcl) only.
 # Every gate copy drives its few registers directly, so the nets behind
 # the gates need no tree, and the gates are sinks of the same tree as
 # the ungated registers, one cell deeper. With every gate output left to
@@ -251,7 +252,7 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # 8 binds the leaves, and tree_trim.tcl holds the nets above them to it.
 set roots [list [$tap_net getName]]
 foreach clock {lane_clk0 lane_clk1 lane_clk2 lane_clk3 ring_clk} {
-    lappend roots [[[$block findBTerm $clock] getNet] getName]
+    lappend roots [[[[$block findInst port_buffer_$clock] findITerm X] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \

@@ -11,6 +11,9 @@ source $flow_dir/repair.tcl
 # after loading the design; the project's are put back.
 source $::env(LAYER_PARASITICS_FILE)
 
+# A buffer beside every signal port, before the repair sees the ports
+source $flow_dir/port_buffers.tcl
+
 estimate_parasitics -placement
 report_slack "before placement repair"
 # The detailed-placement stage does not see the later stages' repair

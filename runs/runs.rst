@@ -331,3 +331,31 @@ buffer storage and read logic. The core tree also read 3.182 ns and 1.076 ns the
 
 The pocket (x up to 110 um, y = 976.8 to 1,371.5 um) is now a placement keep-out, and run 6 repeats the run from the
 floorplan with it.
+
+7 Run 6: the west-column pocket kept free
+=========================================
+
+Run 6 is run 5 with the pocket beside fft_dl1 and fft_dl0 kept free of cells (same RTL, commit 74171a4 for the flow). A
+global route of the placed database, before the tree, found no signal net among the 41 most detoured nets (all were
+unbuilt clock nets), against 316 detoured signal nets in run 5. The stages gave:
+
+=================  ==============================================================================================
+Stage              Result
+=================  ==============================================================================================
+placement          setup WNS +0.001 ns, TNS 0 after placement repair (-1.372 ns before); hold at fast with ideal
+                   clocks +0.259 ns
+clock tree         core_clk 2.411 ns insertion, 0.501 ns skew, SRAM lead 0.094 ns (slow); lanes at most 1.204 ns
+                   and 0.386 ns; 1,078 balance buffers, 693 hold buffers; setup -0.379 ns (TNS -3.9 ns), hold
+                   +0.020 ns after repair
+global route       no overflow; setup -3.073 ns (TNS -740.8 ns) before repair, -1.504 ns (TNS -227.0 ns) after
+                   20 minutes of setup repair (294 buffers); hold +0.051 ns after 84 hold buffers; 260 diodes.
+                   core_clk 2.684 ns and 0.556 ns (slow), 1.207 ns and 0.281 ns (fast); lanes at most 1.399 ns
+                   and 0.434 ns
+=================  ==============================================================================================
+
+The global-route repair used ``flow/post_grt.tcl`` with the resizer inside an incremental route that allows congestion,
+overflow judged after legalization, which ended with no overflow. Setup at global route was still 1.5 ns short when
+detailed routing started, against the aim of about 0.1 ns, because the session's time allowed no second round. The
+worst paths run through long adder chains of the engine's butterflies (``fft.bf2i_3.out_data[29]`` to
+``fft.bf2ii_3.out_data[25]``, 5 ns of logic after a flop that drives 315 fF with 1.66 ns of clock-to-output); by unit,
+the failing endpoints were fft (255), estimator (247), fitter (172), ref_bins to estimator (14) and bin_mult (7).
