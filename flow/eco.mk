@@ -3,11 +3,39 @@
 # ----------------------------------------------------------------
 
 # ================================================================
-# ECO
+# Parasitics
 # ================================================================
 
-# eco.tcl repairs the routed database; hold endpoints left after
-# repair_timing get one delay cell each, up to ECO_HOLD_CELLS.
+# Wire capacitance factor of each corner's copy of the routed SPEF, as
+# sign-off extracts its slow and fast corners from the same rules.
+export ECO_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88
+
+# ================================================================
+# Repair
+# ================================================================
+
+# Each repair stops after ECO_REPAIR_ITERATIONS. Design repair keeps a
+# margin on slew and capacitance (percent) for the nets that it judges
+# on placement estimates; ECO_DRIVE_BUFFER drives the routed nets that
+# it leaves over their limits.
 export ECO_REPAIR_ITERATIONS ?= 600
+export ECO_SLEW_MARGIN        = 10
+export ECO_CAP_MARGIN         = 10
+export ECO_DRIVE_BUFFER       = sg13g2_buf_4
+
+# Hold endpoints left after repair_timing get one delay cell each, up
+# to ECO_HOLD_CELLS, where the setup slack (ns) has room for it.
 export ECO_HOLD_CELL          = sg13g2_dlygate4sd3_1
 export ECO_HOLD_CELLS         = 200
+export ECO_HOLD_SETUP_ROOM    = 1.0
+
+# ================================================================
+# Routing
+# ================================================================
+
+# Detailed route attempts after a pin without an access point, and
+# antenna rounds, each a further detailed route; diodes are placed
+# with ECO_ANTENNA_MARGIN percent of ratio in hand.
+export ECO_ROUTE_ATTEMPTS     = 3
+export ECO_ANTENNA_ITERATIONS = 2
+export ECO_ANTENNA_MARGIN     = 20

@@ -2,39 +2,70 @@
 # eco.tcl: last timing repairs on the routed database
 # ----------------------------------------------------------------
 
+set flow_dir [file dirname [info script]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-source [file join [file dirname [info script]] repair.tcl]
+source $flow_dir/repair.tcl
 
-read_db  $::env(ECO_SOURCE)/6_final.odb
-source [file join [file dirname [info script]] trunk_names.tcl]
-read_sdc $::env(ECO_SOURCE)/6_final.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-
-# The extracted parasitics are read for every corner, since a single
-# read would leave the fast corner with estimated ones. Nets that the
-# repair changes go without parasitics until they are routed (the
-# resizer warns EST-0027): with global-route parasitics every change
-# was routed again at once, and hold repair took a minute for each few
-# buffers; with placement ones, setup repair stopped on GRT-0703.
-remove_fillers
-global_route -start_incremental
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
-}
-proc report_electrical {label} {
-    utl::info FLW 974 [format "%s: %d slew and %d capacitance violations" $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set ::step_start [clock seconds]
+proc step_done {label} {
+    utl::info FLW 975 [format "%s took %d s" $label [expr {[clock seconds] - $::step_start}]]
+    set ::step_start [clock seconds]
 }
 
-report_slack "routed"
-report_electrical "routed"
+# Sign-off extracts its slow corner with the wire capacitance scaled up
+# and its fast corner with it scaled down (C_UNIT in its SPEF). Each
+# corner here reads a copy of the flow's SPEF scaled the same way.
+proc read_corner_spefs {spef} {
+    set file [open $spef]
+    set header [read $file 2000]
+    close $file
+    if {![regexp -line {^\*C_UNIT 1 PF$} $header]} {
+        utl::error FLW 995 "$spef does not give its capacitance in PF"
+    }
+    foreach corner $::env(CORNERS) {
+        if {![dict exists $::env(ECO_CAP_SCALE) $corner]} {
+            utl::error FLW 996 "ECO_CAP_SCALE has no factor for the corner $corner"
+        }
+        set scaled $::env(OBJECTS_DIR)/eco_$corner.spef
+        exec sed -e "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT [dict get $::env(ECO_CAP_SCALE) $corner] PF/" $spef > $scaled
+        read_spef -corner $corner $scaled
+        file delete $scaled
+    }
+}
 
-set block [ord::get_db_block]
+# Setup and hold WNS and TNS at each corner, with the slew, capacitance
+# and fanout misses
+proc report_state {label} {
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        utl::info FLW 970 [format "%s, %s: setup WNS %.3f ns TNS %.1f ns, hold WNS %.3f ns TNS %.1f ns" \
+            $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    # sta::max_fanout_violation_count crashes in this release, so the
+    # fanout misses are counted from the violator report.
+    utl::info FLW 974 [format "%s: %d slew, %d capacitance and %d fanout violations" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [llength [violating_pins -max_fanout]]]
+}
 
-# Pins of every net with the cell, place and orientation behind each, so
-# that the nets whose pins change or move are found afterwards.
+# Pins that break the given limit, one name each
+proc violating_pins {check} {
+    sta::redirect_string_begin
+    report_check_types $check -violators
+    set pins [dict create]
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[string match *VIOLATED* $line]} { dict set pins [lindex $line 0] 1 }
+    }
+    return [dict keys $pins]
+}
+
+# Pins of every net with the cell, place and orientation behind each,
+# so that the nets whose pins change or move are found afterwards
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
@@ -49,40 +80,142 @@ proc net_signatures {} {
     return $signatures
 }
 
-proc instance_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
+# ================================================================
+# Routed database with its extracted parasitics
+# ================================================================
 
-set nets_before    [net_signatures]
-set masters_before [instance_masters]
+read_db $::env(ECO_SOURCE)/6_final.odb
+
+# The SPEF is read before the trunk buffers are renamed, while it still
+# matches the instance names.
+read_corner_spefs $::env(ECO_SOURCE)/6_final.spef
+source $flow_dir/trunk_names.tcl
+
+# The port budgets count from the clock arrival on the extracted tree.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+step_done "loading"
+
+report_state "routed"
 
 # ================================================================
 # Repair
 # ================================================================
 
-repair_design -match_cell_footprint
-repair_setup $::env(ECO_REPAIR_ITERATIONS) 0
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
-    -match_cell_footprint -verbose
+# Changed nets get placement estimates and every other net keeps its
+# extracted parasitics. With global-route parasitics every change was
+# routed again at once, and hold repair took a minute for each few
+# buffers.
+source $::env(PLATFORM_DIR)/setRC.tcl
+est::set_parasitics_src placement
 
-# Hold endpoints that repair_timing leaves get one delay cell each on
-# their own pin.
-set index 0
-foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count $::env(ECO_HOLD_CELLS) \
-                  -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin direction] ne "input"} continue
-    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    incr index
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set nets_before [net_signatures]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-utl::info FLW 971 "$index delay cells inserted on the last hold endpoints"
-report_slack "after repair"
-report_electrical "after repair"
+
+# The incremental global route sees none of the routed nets. Over a
+# macro it then sent rerouted nets up Metal4 through the few tracks that
+# the macro leaves, which the routed nets already hold, and the detailed
+# router ended with Metal5 shorts to the macro straps. Metal4 over the
+# macros is closed to it, so rerouted nets go round them.
+source $flow_dir/fastroute.tcl
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $::dbu}] \
+        [expr {double([$box yMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}] \
+        [expr {double([$box yMax]) / $::dbu}]] -layer Metal4 -adjustment 1.0
+}
+remove_fillers
+global_route -start_incremental
+
+repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_state "after design repair"
+
+# repair_design judges a net by its placement estimate, so a net that
+# the router took around a macro keeps its slew and capacitance misses.
+# A driver over its limit gets a buffer beside it, which drives the
+# routed wire. A load pin still over its slew limit (the SRAM inputs
+# allow 0.6 ns) then gets a buffer of its own beside the pin.
+proc buffer_at {pin args} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) {*}$args -buffer_name eco_drive_ -net_name eco_drive_net_ \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+proc find_pin {name} {
+    # Brackets in the instance part are literal; in the pin part they
+    # index a bus.
+    set slash [string last / $name]
+    set instance [string map [list {[} {\[} {]} {\]}] [string range $name 0 [expr {$slash - 1}]]]
+    set pin [get_pins -quiet $instance/[string range $name [expr {$slash + 1}] end]]
+    if {[llength $pin] != 1 || [$pin is_top_level_port]} { return "" }
+    return $pin
+}
+
+set drivers 0
+foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew]] {
+    set pin [find_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [info exists buffered([$db_net getName])]} continue
+    set buffered([$db_net getName]) 1
+    buffer_at $pin -net $net
+    incr drivers
+}
+set loads 0
+foreach name [violating_pins -max_slew] {
+    set pin [find_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] ne "SIGNAL"} continue
+    buffer_at $pin -load_pins $pin
+    incr loads
+}
+utl::info FLW 976 "routed nets over their limits: $drivers drivers and $loads load pins buffered"
+report_state "after drive buffers"
+step_done "design repair"
+
+# Buffer removal is skipped: on a routed database the incremental
+# router holds no global route for the merged nets and stopped with
+# GRT-0703.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(ECO_REPAIR_ITERATIONS) -skip_buffer_removal -match_cell_footprint -verbose
+report_state "after setup repair"
+step_done "setup repair"
+
+# Hold is repaired with scan_en and test_mode free, so that the shift
+# paths get their hold buffers too. Setup and the reports stay in the
+# functional mode, at its period.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
+    -skip_buffer_removal -match_cell_footprint -verbose
+
+# repair_timing can leave a few hold endpoints (RSZ-0064). Each gets one
+# delay cell on its own pin where its setup slack allows. The endpoints
+# are collected first, because a path does not outlive a netlist change.
+set paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+    -group_path_count $::env(ECO_HOLD_CELLS) -endpoint_path_count 1]
+set endpoints [lmap path $paths {get_property $path endpoint}]
+set inserted 0
+set skipped 0
+foreach pin $endpoints {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_ROOM)} {
+        incr skipped
+        continue
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name eco_hold_ -net_name eco_hold_net_
+    incr inserted
+}
+utl::info FLW 971 "$inserted delay cells on the last hold endpoints, $skipped endpoints without the setup slack for one"
+set_case_analysis 0 $test_ports
+report_state "after hold repair"
+step_done "hold repair"
 
 # ================================================================
 # Placement of new and resized cells
@@ -103,15 +236,15 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-utl::info FLW 972 "placement violations after the repair: [check_placement -verbose]"
+check_placement -verbose
+step_done "placement"
 
 # ================================================================
 # Routing of the touched nets
 # ================================================================
 
-set nets_after [net_signatures]
 set touched 0
-dict for {name pins} $nets_after {
+dict for {name pins} [net_signatures] {
     if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -124,17 +257,104 @@ utl::info FLW 973 "$touched nets changed or moved and are routed again"
 # A few edges over capacity are left to detailed routing, as in
 # post_grt.tcl; the report keeps where they are.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+step_done "incremental global route"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+# Reread, the routed clock nets break the spacing of their non-default
+# rules in hundreds of places (742 on run 4, none of them against the
+# technology's own rules), and each detailed route then spent three
+# passes over the whole die on them. Their wires stay as routed, and
+# the rules are taken off for the ECO route.
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+utl::info FLW 994 "non-default rules taken off $ndr_nets clock nets"
+
+set ::route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -verbose 1]
-detailed_route {*}$route_args
+append_env_var ::route_args dbProcessNode -db_process_node 1
+append_env_var ::route_args OR_SEED -or_seed 1
+append_env_var ::route_args OR_K -or_k 1
+append_env_var ::route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var ::route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
-# Rerouted long nets can break the antenna rule again.
-for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
+# The incremental global route sees none of the routed nets, so its
+# overflow (GRT-0115) means little; but once repair_antennas has saved
+# the guides with that flag, the detailed router refuses them (DRT-0352).
+# The flagged guides are written again without it.
+proc clear_guide_congestion {} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            $copy setIsJumper [$guide isJumper]
+            odb::dbGuide_destroy $guide
+            incr cleared
+        }
+    }
+    if {$cleared > 0} {
+        utl::info FLW 992 "congestion flag taken off $cleared route guides"
+    }
+}
+
+# The router can stop on a pin without an access point (DRT-1231), also
+# on a net that the ECO did not touch. That net's wires are destroyed
+# too and the route is run again.
+proc route_eco {} {
+    clear_guide_congestion
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$::route_args} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$pins eq "" || $attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+            error $message
+        }
+        foreach {match name} $pins {
+            set iterm [[ord::get_db_block] findITerm $name]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 977 "pin $name named by DRT-1231 is not connected"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            utl::warn FLW 978 "route attempt $attempt: $name has no access point, [$net getName] is routed again"
+        }
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations > 0} {
+        utl::error FLW 980 "the ECO route ends with $violations router violations ($::env(REPORTS_DIR)/eco_route_drc.rpt)"
+    }
+}
+
+route_eco
+step_done "detailed route"
+
+# Rerouted long nets can break the antenna rule again. The diodes take
+# a margin, so that one more route is usually enough.
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_route.log]
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ITERATIONS) && $antennas > 0} {incr round} {
+    repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    route_eco
+    set antennas [check_antennas]
+    step_done "antenna repair $round"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {$antennas > 0} {
+    utl::warn FLW 997 "$antennas nets break the antenna rule after $::env(ECO_ANTENNA_ITERATIONS) rounds of repair"
+}
+
+utl::info FLW 979 "after the ECO route: [drt::detailed_route_num_drvs] router violations, $antennas antenna violations"
+if {![design_is_routed]} {
+    utl::error FLW 998 "the ECO route leaves unrouted nets"
+}
 
 # ================================================================
 # Fill and results
@@ -144,6 +364,34 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Netlist readers mix up an instance and a net of the same name.
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        utl::error FLW 999 "instance [$inst getName] has the name of a net"
+    }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 orfs_write_sdc $::env(RESULTS_DIR)/6_final.sdc
+step_done "fill and results"
+
+# ================================================================
+# Timing on the extracted result
+# ================================================================
+
+# Extraction drops the router's patches, so it follows the written
+# database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/eco.spef
+write_spef $spef
+read_corner_spefs $spef
+file delete $spef
+report_state "after the ECO, extracted"
+
+set report $::env(REPORTS_DIR)/eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+step_done "extraction and report"

@@ -45,7 +45,7 @@ GPL_INPUTS       = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.s
                    $(addprefix $(FLOW_SCRIPTS)/,post_gpl.tcl sram_read_flops.tcl scan_stitch.tcl)
 RESIZE_INPUTS    = $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS)/config.mk
 PLACE_INPUTS     = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS)/config.mk \
-                   $(FLOW_SCRIPTS)/place_repair.tcl $(FLOW_SCRIPTS)/repair.tcl
+                   $(FLOW_SCRIPTS)/place_repair.tcl $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/repair.tcl
 CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/sobralia_func.sdc \
                    $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/clock.mk $(addprefix $(FLOW_SCRIPTS)/,cts.tcl tree_trim.tcl tree_balance.tcl sram_clocks.tcl post_cts.tcl \
                    repair.tcl)
@@ -55,7 +55,7 @@ ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLO
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
                    $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk \
-                   $(FLOW_SCRIPTS)/eco.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl repair.tcl)
+                   $(FLOW_SCRIPTS)/eco.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl repair.tcl fastroute.tcl trunk_names.tcl)
 
 # ================================================================
 # Stages

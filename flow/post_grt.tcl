@@ -4,46 +4,76 @@
 
 source [file join [file dirname [info script]] repair.tcl]
 
-# Legalize the repaired cells and route again only the nets that the
-# legalizer moved, as the stock flow does.
-proc legalize_and_reroute {report} {
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
-}
+# The cells' Liberty default_max_fanout
+set fanout_limit 8
 
-# ================================================================
-# Timing repair
-# ================================================================
-
-# The resizer reroutes the nets that it changes itself while the
-# parasitics come from global routing. Opening an incremental route
-# around the repair as well stopped run 4 twice (GRT-0116, EST-0005),
-# so only the legalization after each repair is routed incrementally.
 estimate_parasitics -global_routing
 report_slack "at global route"
+report_design_rules "at global route" $fanout_limit
+route_overflow "at global route"
 
+# ================================================================
+# Timing and design-rule repair
+# ================================================================
+
+# New cells stand where the resizer puts them until detailed placement
+# legalizes them, and their first routes can overflow a gcell for a
+# while (run 4: up to 10 in the dead-end channel between res_window and
+# out_buf). Congestion is allowed while the resizer works, because each
+# such overflow otherwise starts the router's rip-up loop. That loop
+# ran its own detailed placement, dropped clock NDRs, and took the hold
+# repair from 100 s to 860 s; it also corrupted the edge usage under
+# the NDR net out_stream.canc_clk (GRT-0229, usage 65534) or left the
+# route congested (GRT-0116). Overflow is judged once cells are legal.
 if {$::env(GRT_REPAIR)} {
-    repair_design -match_cell_footprint
-    legalize_and_reroute congestion_post_repair_design.rpt
-    estimate_parasitics -global_routing
-    report_slack "after design repair at global route"
+    global_route -start_incremental -allow_congestion
 
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-        -max_iterations $::env(GRT_REPAIR_ITERATIONS) -match_cell_footprint -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(GRT_REPAIR_ITERATIONS) \
-        -match_cell_footprint -verbose
-    legalize_and_reroute congestion_post_repair_timing.rpt
+    timed_step "repair_design" {
+        repair_design -match_cell_footprint
+    }
+    report_design_rules "after repair_design" $fanout_limit
+
+    timed_step "setup repair" {
+        repair_setup $::env(GRT_REPAIR_ITERATIONS) 0
+    }
+    report_slack "after setup repair"
+
+    timed_step "hold repair" {
+        repair_hold $::env(GRT_REPAIR_ITERATIONS) 3
+    }
+
+    timed_step "detailed placement" {
+        detailed_placement
+    }
+    utl::info FLW 956 "placement violations after repair: [check_placement -verbose]"
+
+    timed_step "incremental route" {
+        global_route -end_incremental -allow_congestion -verbose \
+            -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+    }
+    if {[route_overflow "after repair"] > 0} {
+        utl::error FLW 958 "global route overflows after repair and legalization"
+    }
+
     estimate_parasitics -global_routing
-    report_slack "after timing repair at global route"
+    report_slack "after repair at global route"
+    report_design_rules "after repair at global route" $fanout_limit
 }
 
 # ================================================================
 # Antennas
 # ================================================================
 
-repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
+timed_step "antenna repair" {
+    repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# repair_antennas routes its diode nets without -allow_congestion, so a
+# route left congested here fails the next parasitics estimate (EST-0005).
+if {[route_overflow "after antenna repair"] > 0} {
+    utl::error FLW 959 "global route overflows after antenna repair"
+}
 estimate_parasitics -global_routing
 report_slack "after antenna repair"

@@ -72,3 +72,84 @@ proc repair_setup {iterations {remove 1}} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
         -max_iterations $iterations -skip_buffering -match_cell_footprint -verbose
 }
+
+# Runs a step in the caller's scope and logs how long it took
+proc timed_step {label body} {
+    set start [clock milliseconds]
+    uplevel 1 $body
+    utl::info FLW 965 [format "%s: %.0f s" $label [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# Slew, capacitance and fanout misses. Fanout is counted on the
+# database: sta::max_fanout_violation_count crashed once in the
+# global-route stage (CheckFanouts::check).
+proc report_design_rules {label fanout_limit} {
+    set fanout_misses 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+        }
+        if {$loads > $fanout_limit} { incr fanout_misses }
+    }
+    utl::info FLW 966 [format "%s: %d slew, %d capacitance and %d fanout violations" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $fanout_misses]
+}
+
+# Global-route overflow summed over every gcell and routing layer of
+# the block's gcell grid, which each global route writes back; the
+# worst gcells are logged with it
+proc route_overflow {label} {
+    set block [ord::get_db_block]
+    set grid  [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        utl::error FLW 967 "$label: the block has no gcell grid"
+    }
+    set tech    [[ord::get_db] getTech]
+    set dbu     [$block getDbUnitsPerMicron]
+    set columns [$grid getGridX]
+    set rows    [$grid getGridY]
+    set total   0
+    set cells   {}
+    for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        for {set x 0} {$x < [llength $columns]} {incr x} {
+            for {set y 0} {$y < [llength $rows]} {incr y} {
+                set usage    [$grid getUsage $layer $x $y]
+                set capacity [$grid getCapacity $layer $x $y]
+                if {$usage > $capacity} {
+                    set total [expr {$total + $usage - $capacity}]
+                    lappend cells [list [expr {$usage - $capacity}] [$layer getName] \
+                        [expr {double([lindex $columns $x]) / $dbu}] [expr {double([lindex $rows $y]) / $dbu}] \
+                        $usage $capacity]
+                }
+            }
+        }
+    }
+    utl::info FLW 967 [format "%s: overflow %g in %d gcells" $label $total [llength $cells]]
+    foreach cell [lrange [lsort -real -decreasing -index 0 $cells] 0 9] {
+        lassign $cell excess layer x y usage capacity
+        utl::info FLW 967 [format "  %s gcell at %.1f %.1f um: usage %g of %g" $layer $x $y $usage $capacity]
+    }
+    return $total
+}
+
+# Hold repair, called again while it still improves: a later call
+# starts from the routes and parasitics of the buffers that the last
+# one added, and the first call on run 4 stopped at -0.55 ns where a
+# second reached zero.
+proc repair_hold {iterations passes} {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set before [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+        if {$before >= 0.0} break
+        repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $iterations \
+            -match_cell_footprint -verbose
+        set after [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+        utl::info FLW 968 [format "hold pass %d: TNS %.3f to %.3f ns" $pass $before $after]
+        if {$after <= $before} break
+    }
+}
