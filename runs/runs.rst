@@ -359,3 +359,27 @@ detailed routing started, against the aim of about 0.1 ns, because the session's
 worst paths run through long adder chains of the engine's butterflies (``fft.bf2i_3.out_data[29]`` to
 ``fft.bf2ii_3.out_data[25]``, 5 ns of logic after a flop that drives 315 fF with 1.66 ns of clock-to-output); by unit,
 the failing endpoints were fft (255), estimator (247), fitter (172), ref_bins to estimator (14) and bin_mult (7).
+
+7.1 Detailed route and sign-off of the routed database
+------------------------------------------------------
+
+Detailed routing took 66 minutes on ten threads, five antenna rounds included, and ended with no violations and no
+antenna violations (5.78 m of wire). The flow's final report, on its own extraction at nominal capacitance, read setup
+-0.748 ns (TNS -28.5 ns) at the slow corner, hold +0.070 ns slow and +0.018 ns fast, and core_clk 2.381 ns and 0.518 ns
+(slow), 1.191 ns and 0.310 ns (fast), lanes at most 1.206 ns and 0.375 ns.
+
+The sign-off command's timing group on this database (``signoff run signoff/sobralia.toml -D variant=base --only
+timing``) gave::
+
+    fail setup/func/slow_1p08V_125C: -1.0399 ns (at least 0), fft.bf2i_3.out_data[29]$_DFF_P_/Q to
+         fft.delay_7.line[0][9]$_DFF_P_/D; 114 of 29388 endpoints miss, by 54.25 ns in all
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst out_buf.macro/A_DIN[30] 1.041 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fft.bf2i_3.out_data[29]$_DFF_P_/Q 330.8 fF
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst core_rst_n 20 (at most 8)
+    fail port_buffers: 25 ports meet logic with no buffer or pad between: core_rst_n, lane0_rst_n, ...
+    fail slew/func/typ_1p20V_25C (clocks): 218.67 ps (at most 150), fft.link_data[363]$_SDFF_PN0_/CLK; 41 of 12761 pins over
+
+Hold passed in both modes at every corner (worst +0.021 ns). Against run 4 the setup miss fell from -5.252 ns on 663
+endpoints to -1.040 ns on 114, the slew and capacitance misses from 287 and 141 to 12 and 3, and the clock-pin slews
+over 150 ps at the typical corner from 37 pins at up to 447 ps to 41 pins at up to 219 ps. The port-buffer and reset
+fanout items are what ``flow/port_buffers.tcl`` adds at placement, after this run.

@@ -11,26 +11,23 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Routed layout, Metal2 to Metal5](runs/route.png)
+![Placed layout of run 6: SRAMs in grey, cells coloured by unit](runs/place.png)
 
-The picture is the routed database of run 4 (frozen RTL), drawn from its GDS. The block is **not signed off**: the open
-items, each with its figure, are in `signoff/pending` and `runs/runs.rst`.
+The picture is the placed database of run 6. The block is **not signed off**: the open items, each with its figure,
+are in `signoff/pending` and `runs/runs.rst`.
 
 ## Status
 
-The RTL is frozen at the RTL of commit a744192 (`rtl/`, FIT_MACS = 2). Later RTL changes need a reason from a report, a
-review finding or a failing test. The outline that follows from it at 53% starting utilization and an aspect of 1.2 is a
-core of 2,133.60 by 1,780.38 um (3,798,619 um2) and a die of 2,153.76 by 1,803.06 um, from 1,289,964 um2 of standard cells
-and 719,893 um2 of macros (doc/plan.rst, section 7.1).
+The RTL was frozen at commit a744192 (`rtl/`, FIT_MACS = 2). One change followed, with its reason from sign-off: the
+core reset synchronizer's first stage now feeds one second stage, whose twelve release copies follow it (run 4's
+crossings check; commit 3b7133c), so the core reset ends three core cycles after release. The outline is fixed in the
+flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section 7.1).
 
-The bench passes all nine runs on the RTL, with mutants and coverage in CI. The frozen RTL meets the placement goal, and
-run 4 took it through the clock tree, routing (no overflow, no router violations) and GDS, and through the whole sign-off
-command in both modes. That run passed placement, macros, grid, routing, antenna, corners, the SDC checks, size, bench,
-coverage, mutants, DRC and LVS, and failed setup and hold, slew and capacitance, clock-pin slew at the typical corner and the
-core clock targets. The checks that read the written netlist could not run there, because three clock trunk buffers
-carried the names of nets. On a copy with those buffers renamed, gate simulation, equivalence, structure, parasitics,
-power and IR drop passed, and crossings found a fault of the frozen RTL: the core reset synchronizer's first stage feeds twelve
-second stages. Its fix is the next RTL change. The ECO stage that repairs the routed database has not completed.
+Run 6 (`runs/runs.rst`, section 7) is the current run. It removes the causes of run 4's 5 ns loss from placement to
+routing (logic in the SRAMs' shadows and a dead-end column beside the delay lines, whose nets ran round the macros, and
+wire values that gave Metal5 half its capacitance), splits every clock gate into local copies so that the core tree
+needs no latency-balancing chain, and repairs at global route again. Its figures are in the table below, with the run
+that made each.
 
 ## Targets and measured results
 
@@ -39,15 +36,18 @@ made it (runs are described in `runs/runs.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | +0.024 ns, TNS 0 | run 4, commit ce96cd3 |
-| Setup at the slow corner, routed (func) | >= 0 | -5.252 ns, 663 endpoints | run 4, sign-off `slack` |
-| Hold at slow and fast corners, routed | >= 0 | -0.422 ns (slow), -0.301 ns (fast) | run 4, sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 3.231 ns, 0.879 ns (fast corner 1.644 ns, 0.584 ns) | run 4 routed, `make clock-report` |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.215 ns, 0.205 ns | run 4 routed, `make clock-report` |
+| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | +0.001 ns, TNS 0 | run 6, commit 74171a4 |
+| Setup at the slow corner, global route (func) | aim about -0.1 ns | -1.504 ns, TNS -227 ns | run 6, commit 74171a4 |
+| Setup at the slow corner, routed (func) | >= 0 | -1.040 ns, 114 endpoints (before the ECO stage) | run 6, sign-off `slack` on variant base |
+| Hold at slow and fast corners, routed | >= 0 | +0.021 ns worst, both modes | run 6, sign-off `slack` on variant base |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.381 ns, 0.518 ns routed, SRAM lead 0.141 ns (fast 1.191 ns, 0.310 ns) | run 6 routed, flow clock report (flow SPEF) |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.206 ns, 0.375 ns routed | run 6 routed, flow clock report (flow SPEF) |
+| Clock-pin slew at the typical corner | 150 ps | 219 ps on 41 of 12,761 pins | run 6, sign-off `clocks` on variant base |
+| Slew, capacitance, fanout | none over | 12 slew, 3 capacitance, 1 fanout (core_rst_n) | run 6, sign-off `electrical` on variant base |
 | Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.35 ns, 0.59 ns (both corners) | run 4 routed, `make gray-report` |
-| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart` in run 4's sign-off, `make restart-report` |
-| Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, commit a744192 |
-| Hop span | 880 cycles | 863 cycles | bench `+test=workload`, commit a744192 |
+| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, commit 3b7133c |
+| Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, commit 3b7133c |
+| Hop span | 880 cycles | 863 cycles | bench `+test=workload`, commit 3b7133c |
 | Static IR drop per rail | 3% | 0.27% (3.2 mV), power 136.9 mW in the workload run | run 4 routed (renamed copy), sign-off `ir`, `power` |
 | Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis |
 
@@ -83,9 +83,10 @@ The test command is `make test`: the model's vectors and self-test, the engine's
 and global placement with the flow checks, the floorplan check and `signoff run --early`. The flow continues stage by
 stage (`make place`, `cts`, `grt`, `route`, `final`, `eco`, `views`), each stage redone only when the content of its
 inputs changed. `make signoff` builds every stage to GDS and the hand-off views, runs the sign-off command in both modes
-and then the project's checks (`make checks`; `make checks-selftest` shows each check failing on a broken input). Until
-the ECO stage completes, `make signoff` stops there; the routed database of the `final` stage is judged with
-`signoff run signoff/sobralia.toml -D variant=base`. Build output goes to `build/`.
+and then the project's checks (`make checks`; `make checks-selftest` shows each check failing on a broken input). The
+ECO stage writes the final database (variant `eco`, which `[files]` names); the routed database before it is judged
+with `signoff run signoff/sobralia.toml -D variant=base`. `make pictures` draws the placed, clock-tree and routed
+pictures in `runs/`. Build output goes to `build/`.
 
 The block is one level, so its flat timing is the sign-off command's own timing check; no separate flat-timing script
 exists.
