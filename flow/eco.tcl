@@ -111,25 +111,14 @@ est::set_parasitics_src placement
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
+
 set nets_before [net_signatures]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The incremental global route sees none of the routed nets. Over a
-# macro it then sent rerouted nets up Metal4 through the few tracks that
-# the macro leaves, which the routed nets already hold, and the detailed
-# router ended with Metal5 shorts to the macro straps. Metal4 over the
-# macros is closed to it, so rerouted nets go round them.
 source $flow_dir/fastroute.tcl
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $::dbu}] \
-        [expr {double([$box yMin]) / $::dbu}] [expr {double([$box xMax]) / $::dbu}] \
-        [expr {double([$box yMax]) / $::dbu}]] -layer Metal4 -adjustment 1.0
-}
 remove_fillers
 global_route -start_incremental
 
@@ -167,15 +156,63 @@ foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew
     buffer_at $pin -net $net
     incr drivers
 }
+# The incremental global route sees none of the routed nets, so a net
+# with pins on two sides of a macro is sent straight across it, through
+# the few Metal2 and Metal4 tracks that the macro leaves and the routed
+# nets already hold. With a buffer beside each slow SRAM input as well,
+# the detailed router ended with 107 shorts to the macro straps on run 4
+# and did not clear them in 64 passes. Such nets get no buffer of the
+# ECO's own at their loads; repair_timing may still change them.
+set ::macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set inset [expr {2 * $::dbu}]
+    lappend ::macros [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+}
+proc crosses_macro {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} { return 0 }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    foreach box $::macros {
+        lassign $box left bottom right top
+        if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} { return 1 }
+    }
+    return 0
+}
+
 set loads 0
+set crossing 0
 foreach name [violating_pins -max_slew] {
     set pin [find_pin $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] ne "SIGNAL"} continue
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    if {[crosses_macro $db_net]} {
+        incr crossing
+        continue
+    }
     buffer_at $pin -load_pins $pin
     incr loads
 }
-utl::info FLW 976 "routed nets over their limits: $drivers drivers and $loads load pins buffered"
+utl::info FLW 976 "routed nets over their limits: $drivers drivers and $loads load pins buffered, $crossing load pins left on nets across macros"
 report_state "after drive buffers"
 step_done "design repair"
 
@@ -216,6 +253,7 @@ utl::info FLW 971 "$inserted delay cells on the last hold endpoints, $skipped en
 set_case_analysis 0 $test_ports
 report_state "after hold repair"
 step_done "hold repair"
+
 
 # ================================================================
 # Placement of new and resized cells
@@ -390,8 +428,11 @@ read_corner_spefs $spef
 file delete $spef
 report_state "after the ECO, extracted"
 
-set report $::env(REPORTS_DIR)/eco_timing.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $report
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+# The timer's report commands redirect with '>' only; '>>' stopped the
+# stage after the results were written.
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/eco_setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_rules.rpt
 step_done "extraction and report"

@@ -383,3 +383,30 @@ Hold passed in both modes at every corner (worst +0.021 ns). Against run 4 the s
 endpoints to -1.040 ns on 114, the slew and capacitance misses from 287 and 141 to 12 and 3, and the clock-pin slews
 over 150 ps at the typical corner from 37 pins at up to 447 ps to 41 pins at up to 219 ps. The port-buffer and reset
 fanout items are what ``flow/port_buffers.tcl`` adds at placement, after this run.
+
+7.2 ECO stage
+-------------
+
+The ECO stage (``flow/eco.tcl``) read run 6's routed database with its extracted parasitics, scaled per corner as
+sign-off scales them, and repaired it::
+
+    [INFO FLW-0970] routed, slow: setup WNS -1.040 ns TNS -54.2 ns, hold WNS 0.101 ns TNS 0.0 ns
+    [INFO FLW-0974] routed: 12 slew, 3 capacitance and 8 fanout violations
+    [INFO FLW-0970] after drive buffers, slow: setup WNS -0.540 ns TNS -14.3 ns, hold WNS 0.101 ns TNS 0.0 ns
+    [INFO FLW-0970] after setup repair, slow: setup WNS -0.100 ns TNS -0.5 ns, hold WNS 0.101 ns TNS 0.0 ns
+    [INFO FLW-0970] after hold repair, fast: setup WNS 2.588 ns TNS 0.0 ns, hold WNS 0.051 ns TNS 0.0 ns
+    [INFO FLW-0973] 427 nets changed or moved and are routed again
+    [INFO FLW-0979] after the ECO route: 0 router violations, 0 antenna violations
+    [INFO FLW-0970] after the ECO, extracted, slow: setup WNS -2.295 ns TNS -10.0 ns, hold WNS 0.187 ns TNS 0.0 ns
+    [INFO FLW-0970] after the ECO, extracted, fast: setup WNS 2.588 ns TNS 0.0 ns, hold WNS 0.035 ns TNS 0.0 ns
+    [INFO FLW-0974] after the ECO, extracted: 0 slew, 1 capacitance and 0 fanout violations
+
+The repair and the ECO route worked: total negative slack fell from -54.2 ns to -10.0 ns, the slew and capacitance misses
+from 15 to 1, and the route ended clean. The worst path got worse, from -1.040 ns to -2.295 ns, because the setup repair
+strung fifteen ``sg13g2_buf_1`` rebuffer cells in series (``rebuffer47697`` to ``rebuffer47710``, about 0.13 ns each) on
+a path into ``estimator.dh.divider[11].remainder[10]``; buffer removal is off on the routed database, so the
+rebuffer-chain clean-up of the earlier stages did not run. The stage then stopped in its final report, which appended
+with ``>>`` (fixed: one report file per check), after its results were written; the GDS and report were made from those
+results with ``do-6_report do-gds`` of the flow variant eco. The flow's own IR analysis in that report, fed from every
+strap, is not sign-off's; sign-off's ``ir`` check was not run on this database. A second ECO round and the sign-off
+command on the eco variant were not run in this session.
