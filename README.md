@@ -38,7 +38,7 @@ made it (runs are described in `runs/runs.rst`).
 |---|---|---|---|
 | Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | +0.001 ns, TNS 0 | run 6, commit 74171a4 |
 | Setup at the slow corner, global route (func) | aim about -0.1 ns | -1.504 ns, TNS -227 ns | run 6, commit 74171a4 |
-| Setup at the slow corner, routed (func) | >= 0 | -1.040 ns, 114 endpoints (before the ECO stage) | run 6, sign-off `slack` on variant base |
+| Setup at the slow corner, routed (func) | >= 0 | -1.040 ns, 114 endpoints, before the ECO stage; -2.295 ns (TNS -10.0 ns) after it, on a rebuffer chain that its repair strung | run 6: sign-off `slack` on variant base; the ECO stage's own extracted timing |
 | Hold at slow and fast corners, routed | >= 0 | +0.021 ns worst, both modes | run 6, sign-off `slack` on variant base |
 | core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.381 ns, 0.518 ns routed, SRAM lead 0.141 ns (fast 1.191 ns, 0.310 ns) | run 6 routed, flow clock report (flow SPEF) |
 | Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.206 ns, 0.375 ns routed | run 6 routed, flow clock report (flow SPEF) |
