@@ -410,3 +410,7 @@ with ``>>`` (fixed: one report file per check), after its results were written; 
 results with ``do-6_report do-gds`` of the flow variant eco. The flow's own IR analysis in that report, fed from every
 strap, is not sign-off's; sign-off's ``ir`` check was not run on this database. A second ECO round and the sign-off
 command on the eco variant were not run in this session.
+
+The crossings and structure checks of the sign-off command passed on run 6's routed netlist (``--only
+crossings,structure`` on variant base): the core reset's release copies now take one second stage, so the crossings
+item of run 4 is closed.
