@@ -414,3 +414,9 @@ command on the eco variant were not run in this session.
 The crossings and structure checks of the sign-off command passed on run 6's routed netlist (``--only
 crossings,structure`` on variant base): the core reset's release copies now take one second stage, so the crossings
 item of run 4 is closed.
+
+The checks that read the written netlist ran on the flow's own database of run 6, with no renamed copy
+(``--only equiv,rtl,power,ir,parasitics`` on variant base): equivalence (with ``scan_en`` at 0), the RTL match,
+parasitics, power (164.3 mW in the workload run, of which 75.5 mW in the clock network) and static IR drop (VDD 0.156%,
+1.87 mV; VSS 0.136%) passed. The clock power is larger than run 4's 136.9 mW in all, from the 3,200 gate copies and
+the 1,078 balance buffers; no power recovery was tried.

@@ -48,7 +48,7 @@ made it (runs are described in `runs/runs.rst`).
 | Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, commit 3b7133c |
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, commit 3b7133c |
 | Hop span | 880 cycles | 863 cycles | bench `+test=workload`, commit 3b7133c |
-| Static IR drop per rail | 3% | 0.27% (3.2 mV), power 136.9 mW in the workload run | run 4 routed (renamed copy), sign-off `ir`, `power` |
+| Static IR drop per rail | 3% | 0.156% (1.87 mV) on VDD, 0.136% on VSS; power 164.3 mW in the workload run (clock 75.5 mW) | run 6 routed, sign-off `ir`, `power` on variant base |
 | Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but the
