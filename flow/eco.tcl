@@ -218,9 +218,12 @@ step_done "design repair"
 
 # Buffer removal is skipped: on a routed database the incremental
 # router holds no global route for the merged nets and stopped with
-# GRT-0703.
+# GRT-0703. Buffering is skipped too: with removal off nothing takes
+# out the runs of rebuffer cells that it strings, and on run 6 fifteen
+# buf_1 in series, legalized apart, cost 2.3 ns once routed.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-    -max_iterations $::env(ECO_REPAIR_ITERATIONS) -skip_buffer_removal -match_cell_footprint -verbose
+    -max_iterations $::env(ECO_REPAIR_ITERATIONS) -skip_buffer_removal -skip_buffering -match_cell_footprint \
+    -verbose
 report_state "after setup repair"
 step_done "setup repair"
 

@@ -420,3 +420,16 @@ The checks that read the written netlist ran on the flow's own database of run 6
 parasitics, power (164.3 mW in the workload run, of which 75.5 mW in the clock network) and static IR drop (VDD 0.156%,
 1.87 mV; VSS 0.136%) passed. The clock power is larger than run 4's 136.9 mW in all, from the 3,200 gate copies and
 the 1,078 balance buffers; no power recovery was tried.
+
+A second ECO round with setup repair limited to sizing, pin swaps and cloning (``-skip_buffering``, since buffer removal
+must stay off on the routed database) gave::
+
+    [INFO FLW-0970] after setup repair, slow: setup WNS -0.231 ns TNS -0.8 ns, hold WNS 0.101 ns TNS 0.0 ns
+    [INFO FLW-0973] 404 nets changed or moved and are routed again
+    [INFO FLW-0970] after the ECO, extracted, slow: setup WNS -0.430 ns TNS -6.6 ns, hold WNS 0.165 ns TNS 0.0 ns
+    [INFO FLW-0970] after the ECO, extracted, fast: setup WNS 2.589 ns TNS 0.0 ns, hold WNS 0.051 ns TNS 0.0 ns
+    [INFO FLW-0974] after the ECO, extracted: 3 slew, 1 capacitance and 0 fanout violations
+
+The flow's report of the ECO result (nominal capacitance) read setup -0.200 ns at the slow corner, hold +0.123 ns slow
+and +0.048 ns fast, and core_clk 2.375 ns and 0.518 ns (slow), 1.188 ns and 0.310 ns (fast). The scan shift check passed
+on the ECO netlist: 13 chains, 12,761 flip-flops, each chain's simulated length equal to the database's.
