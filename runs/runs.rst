@@ -433,3 +433,39 @@ must stay off on the routed database) gave::
 The flow's report of the ECO result (nominal capacitance) read setup -0.200 ns at the slow corner, hold +0.123 ns slow
 and +0.048 ns fast, and core_clk 2.375 ns and 0.518 ns (slow), 1.188 ns and 0.310 ns (fast). The scan shift check passed
 on the ECO netlist: 13 chains, 12,761 flip-flops, each chain's simulated length equal to the database's.
+
+7.3 Sign-off of the final database and the project checks
+----------------------------------------------------------
+
+The sign-off command's timing and layout groups on run 6's final database (variant eco, ``--only timing,layout``)
+passed placement, macros, grid, routing, antenna, power, IR, corners, parasitics, sdc, constrained and exceptions, and
+left three classes open::
+
+    fail setup/func/slow_1p08V_125C: -0.4299 ns (at least 0), fft.bf2i_3.out_data[14]$_DFF_P_/Q to
+         fft.delay_7.line[0][9]$_DFF_P_/D; 31 of 29391 endpoints miss, by 6.604 ns in all
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst out_buf.macro/A_DIN[30] 1.041 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst ref_bins.macro/A_DOUT[1] 72.11 fF (at most 64)
+    fail port_buffers: 23 ports meet logic with no buffer or pad between: lane0_rst_n, ...
+    fail slew/func/typ_1p20V_25C (clocks): 218.73 ps (at most 150), fft.link_data[363]$_SDFF_PN0_/CLK; 41 of 12761 pins over
+
+Hold passed in both modes at every corner, the worst +0.051 ns at the fast corner. The routed cell area is
+1,889,200 um2 with a wire length of 5.78 m. The worst setup path is a ripple carry of 16 o21ai and nand2 pairs
+(3.5 ns) behind a butterfly output flop that drives 336 fF; the worst paths are excerpted in ``runs/run6_paths.txt``.
+DRC and LVS on its GDS, gate simulation and the project-level checks (rebuilt, levels, goals, faults, record) were not
+finished in this session.
+
+The project's checks on the same database (``make checks`` with the eco results, and the restart report on the bench
+log of commit 3b7133c) passed:
+
+==============  ================================================================================================
+Check           Result
+==============  ================================================================================================
+clock report    slow: core_clk 1.789 to 2.284 ns over 10,812 registers and 13 SRAM clock pins, skew 0.495 ns, SRAM
+                pins -0.136 to +0.065 ns from the mean register arrival; lanes at most 1.167 ns and 0.359 ns. Fast:
+                core_clk 1.150 ns and 0.300 ns, lanes at most 0.579 ns and 0.214 ns
+Gray report     slow: launch to first stage at most 0.555 ns, spread at most 0.191 ns; fast: 0.228 ns and 0.074 ns
+restart report  83 cycles in each of the 20 restarts, spread 0
+scan shift      13 chains, 12,761 flip-flops, each chain's simulated length equal to the database's
+reset X         no control output unknown after reset (synthesized netlist)
+utilization     run 6 placed: 62.1% of the core (cells 43.1%, macros 19.0%); port band 15.0%, west column 46.7%
+==============  ================================================================================================

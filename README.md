@@ -11,9 +11,10 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Placed layout of run 6: SRAMs in grey, cells coloured by unit](runs/place.png)
+![Routed layout of run 6: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
 
-The picture is the placed database of run 6. The block is **not signed off**: the open items, each with its figure,
+The picture is run 6's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
+placement and core clock tree). The block is **not signed off**: the open items, each with its figure,
 are in `signoff/pending` and `runs/runs.rst`.
 
 ## Status
@@ -38,14 +39,14 @@ made it (runs are described in `runs/runs.rst`).
 |---|---|---|---|
 | Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | +0.001 ns, TNS 0 | run 6, commit 74171a4 |
 | Setup at the slow corner, global route (func) | aim about -0.1 ns | -1.504 ns, TNS -227 ns | run 6, commit 74171a4 |
-| Setup at the slow corner, routed (func) | >= 0 | -1.040 ns, 114 endpoints, before the ECO stage; -2.295 ns (TNS -10.0 ns) after it, on a rebuffer chain that its repair strung | run 6: sign-off `slack` on variant base; the ECO stage's own extracted timing |
-| Hold at slow and fast corners, routed | >= 0 | +0.021 ns worst, both modes | run 6, sign-off `slack` on variant base |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.381 ns, 0.518 ns routed, SRAM lead 0.141 ns (fast 1.191 ns, 0.310 ns) | run 6 routed, flow clock report (flow SPEF) |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.206 ns, 0.375 ns routed | run 6 routed, flow clock report (flow SPEF) |
-| Clock-pin slew at the typical corner | 150 ps | 219 ps on 41 of 12,761 pins | run 6, sign-off `clocks` on variant base |
-| Slew, capacitance, fanout | none over | 12 slew, 3 capacitance, 1 fanout (core_rst_n) | run 6, sign-off `electrical` on variant base |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.35 ns, 0.59 ns (both corners) | run 4 routed, `make gray-report` |
-| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, commit 3b7133c |
+| Setup at the slow corner, routed (func and shift) | >= 0 | -0.430 ns on 31 endpoints, TNS -6.6 ns (before the ECO stage -1.040 ns on 114) | run 6 after the ECO stage, sign-off `slack` |
+| Hold at slow and fast corners, routed | >= 0 | +0.051 ns (fast), +0.165 ns (slow), both modes | run 6 after the ECO stage, sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.284 ns, 0.495 ns over every sink, SRAM clock pins within -0.136 to +0.065 ns of the mean (fast 1.150 ns, 0.300 ns) | run 6 after the ECO stage, `make clock-report` |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.167 ns, 0.359 ns (fast 0.579 ns, 0.214 ns) | run 6 after the ECO stage, `make clock-report` |
+| Clock-pin slew at the typical corner | 150 ps | 219 ps on 41 of 12,761 pins | run 6 after the ECO stage, sign-off `clocks` |
+| Slew, capacitance, fanout | none over | 3 slew (SRAM data inputs), 1 capacitance (an SRAM output), 23 ports without a buffer | run 6 after the ECO stage, sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.19 ns, 0.56 ns (slow); 0.07 ns, 0.23 ns (fast) | run 6 after the ECO stage, `make gray-report` |
+| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, commit 3b7133c, `make restart-report` |
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, commit 3b7133c |
 | Hop span | 880 cycles | 863 cycles | bench `+test=workload`, commit 3b7133c |
 | Static IR drop per rail | 3% | 0.156% (1.87 mV) on VDD, 0.136% on VSS; power 164.3 mW in the workload run (clock 75.5 mW) | run 6 routed, sign-off `ir`, `power` on variant base |
