@@ -469,3 +469,10 @@ scan shift      13 chains, 12,761 flip-flops, each chain's simulated length equa
 reset X         no control output unknown after reset (synthesized netlist)
 utilization     run 6 placed: 62.1% of the core (cells 43.1%, macros 19.0%); port band 15.0%, west column 46.7%
 ==============  ================================================================================================
+
+The hand-off views were built from the final database (``make views-update model-check``): GDS 124.7 MB, netlist
+19.8 MB and 14.6 MB without fill and diodes, SPEF 115.8 MB (one nominal extraction, with max and min copies scaled by
+1.12 and 0.88), LEF 56,000 bytes, Liberty models of 248 to 256 kB. The committed LEF and models in ``views/`` are now
+run 6's. The model check fails on 25 of 96 rows (``runs/run6_model_check.txt``): the lanes (up to 58 ps), ring (63 ps),
+scan (58 ps) and residual-in setup (32 ps, 3.4%) disagree, because those inputs reach logic far from their pins, as on
+run 4. The output groups agree within 2.4%.
