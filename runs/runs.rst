@@ -476,3 +476,5 @@ The hand-off views were built from the final database (``make views-update model
 run 6's. The model check fails on 25 of 96 rows (``runs/run6_model_check.txt``): the lanes (up to 58 ps), ring (63 ps),
 scan (58 ps) and residual-in setup (32 ps, 3.4%) disagree, because those inputs reach logic far from their pins, as on
 run 4. The output groups agree within 2.4%.
+
+LVS passed on run 6's final GDS (``--only drc,lvs``, SRAMs as black boxes, the kit's).
