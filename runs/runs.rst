@@ -478,3 +478,30 @@ scan (58 ps) and residual-in setup (32 ps, 3.4%) disagree, because those inputs 
 run 4. The output groups agree within 2.4%.
 
 LVS passed on run 6's final GDS (``--only drc,lvs``, SRAMs as black boxes, the kit's).
+
+7.4 Cell area from synthesis to the final database
+--------------------------------------------------
+
+Standard-cell area was counted by class on run 6's synthesized database and its final one (fill left out; the
+synthesized figure is without the buffers that the floorplan stage removes). It grew from 1,290,013 um\ :sup:`2` to
+1,889,157 um\ :sup:`2` (+46.4%):
+
+======================================  =========  ===================  ================
+Class                                   Cells      Area (um2)           Share of base
+======================================  =========  ===================  ================
+scan flip-flops (swap at the floorplan) 12,761     +185,421             14.4%
+clock tree buffers and dummy loads      2,388      +98,139              7.6%
+clock gate copies                       3,077      +94,909              7.4%
+repair and port buffers                 11,690     +94,325              7.3%
+tie cells                               11,204     +81,314              6.3%
+clock balance buffers                   1,078      +25,427              2.0%
+hold and delay cells                    800        +13,064              1.0%
+resizing of the logic                   n/a        +4,936               0.4%
+antenna diodes                          301        +1,638               0.1%
+======================================  =========  ===================  ================
+
+Scan and ties follow from the RTL and the kit (every flip-flop has a reset pin, and the SRAMs' unused pins are tied).
+The clock network is the largest class that the flow chose: every tree buffer is ``sg13g2_buf_16`` (no smaller clock
+buffer is offered to the tree builder), and the gate copies cost 94,909 um\ :sup:`2` in exchange for removing run 4's
+latency chain. No rebuffer chain is left: the stages before routing remove runs of four or more, and the ECO stage now
+adds no buffers on setup paths.
