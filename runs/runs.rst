@@ -23,9 +23,19 @@ Run   RTL                  Stage            WNS (ns)  TNS (ns)    Hold    Overfl
 4     timing rework        clock tree       -0.820    -18.4       +0.034  n/a       n/a    85,917        n/a
 4     timing rework        global route     -2.946    -783.0      -0.576  0         n/a    85,917        n/a
 4     timing rework        routed, GDS      -5.252    -631.3      -0.422  0         0      85,917        67%
+5     reset copies         placement        -0.065    -0.1        +0.274  n/a       n/a    85,917        62%
+5     reset copies         clock tree       -0.395    -2.3        +0.032  n/a       n/a    85,917        n/a
+5     reset copies         global route     -27.659   -488.2      -0.068  0         n/a    85,917        n/a
+6     pocket kept free     placement        +0.001    0.0         +0.259  n/a       n/a    85,917        62%
+6     pocket kept free     clock tree       -0.379    -3.9        +0.020  n/a       n/a    85,917        n/a
+6     pocket kept free     global route     -1.504    -227.0      +0.051  0         n/a    85,917        n/a
+6     pocket kept free     routed           -1.040    -54.2       +0.021  0         n/a    85,917        n/a
+6     pocket kept free     ECO, GDS         -0.430    -6.6        +0.051  0         open   85,917        n/a
 ====  ===================  ===============  ========  ==========  ======  ========  =====  ============  ===========
 
-The routed rows' slack, hold and DRC count are the sign-off command's, with extracted parasitics and the kit's DRC deck
+Logic cells of runs 5 and 6 are run 4's count; their RTL differs only in the eleven release-copy flip-flops of the core
+reset. Run 6's routed rows are the sign-off command's timing (variant base before the ECO stage, eco after it), and
+its DRC count is open because the kit's deck had not finished on its GDS when these records were written. The routed rows' slack, hold and DRC count are the sign-off command's, with extracted parasitics and the kit's DRC deck
 (93 minutes on run 4). Run 4's
 rows come from the flow's own reports: placement with ideal clocks, the clock tree and global route with propagated clocks
 and estimated or global-route parasitics. Overflow and DRC count are n/a where a run stopped short of global or detailed
