@@ -33,7 +33,7 @@ Run   RTL                  Stage            WNS (ns)  TNS (ns)    Hold    Overfl
 6     pocket kept free     ECO, GDS         -0.430    -6.6        +0.051  0         open   85,917        n/a
 ====  ===================  ===============  ========  ==========  ======  ========  =====  ============  ===========
 
-Logic cells of runs 5 and 6 are run 4's count; their RTL differs only in the eleven release-copy flip-flops of the core
+Logic cells of runs 5 and 6 are run 4's count; their RTL differs only by one flip-flop in the core
 reset. Run 6's routed rows are the sign-off command's timing (variant base before the ECO stage, eco after it), and
 its DRC count is open because the kit's deck had not finished on its GDS when these records were written. The routed rows' slack, hold and DRC count are the sign-off command's, with extracted parasitics and the kit's DRC deck
 (93 minutes on run 4). Run 4's
