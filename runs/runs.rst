@@ -515,3 +515,10 @@ The clock network is the largest class that the flow chose: every tree buffer is
 buffer is offered to the tree builder), and the gate copies cost 94,909 um\ :sup:`2` in exchange for removing run 4's
 latency chain. No rebuffer chain is left: the stages before routing remove runs of four or more, and the ECO stage now
 adds no buffers on setup paths.
+
+The checks that read the final netlist passed on the ECO stage's own database (``--only
+gatesim,size,equiv,rtl,structure,crossings``): gate simulation of every bench run from every start (18 items), size,
+structure, equivalence with the synthesized netlist, the RTL match and crossings. The committed views equal the rebuilt
+ones (``--only rebuilt``). The goals check needs the figures of a whole run and could not be judged alone; the figures
+that it holds are within their bounds where measured (die area 3,883,400 um\ :sup:`2`, recursion 2,540 cycles, hop 863
+cycles, restart spread 0).
