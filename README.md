@@ -27,8 +27,13 @@ flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (do
 Run 6 (`runs/runs.rst`, section 7) is the current run. It removes the causes of run 4's 5 ns loss from placement to
 routing (logic in the SRAMs' shadows and a dead-end column beside the delay lines, whose nets ran round the macros, and
 wire values that gave Metal5 half its capacitance), splits every clock gate into local copies so that the core tree
-needs no latency-balancing chain, and repairs at global route again. Its figures are in the table below, with the run
-that made each.
+needs no latency-balancing chain, and repairs at global route again, and its ECO stage repairs the routed database.
+On run 6's final database the sign-off command passed every check that was run except three: setup misses by 0.430 ns
+on 31 endpoints, 41 clock pins exceed 150 ps of slew at the typical corner, and 3 slew and 1 capacitance misses and 23
+ports without a pin buffer remain. Hold, the layout checks, LVS, power, IR drop, gate simulation, equivalence, the
+RTL match, structure, crossings and the rebuilt views passed, and so did every project check. DRC, the whole run with
+`--record`, and the levels, goals and faults checks were not completed. The figures are in the table below, with the
+run that made each.
 
 ## Targets and measured results
 
