@@ -30,12 +30,12 @@ Run   RTL                  Stage            WNS (ns)  TNS (ns)    Hold    Overfl
 6     pocket kept free     clock tree       -0.379    -3.9        +0.020  n/a       n/a    85,917        n/a
 6     pocket kept free     global route     -1.504    -227.0      +0.051  0         n/a    85,917        n/a
 6     pocket kept free     routed           -1.040    -54.2       +0.021  0         n/a    85,917        n/a
-6     pocket kept free     ECO, GDS         -0.430    -6.6        +0.051  0         open   85,917        n/a
+6     pocket kept free     ECO, GDS         -0.430    -6.6        +0.051  0         0      85,917        n/a
 ====  ===================  ===============  ========  ==========  ======  ========  =====  ============  ===========
 
 Logic cells of runs 5 and 6 are run 4's count; their RTL differs only by one flip-flop in the core
 reset. Run 6's routed rows are the sign-off command's timing (variant base before the ECO stage, eco after it), and
-its DRC count is open because the kit's deck had not finished on its GDS when these records were written. The routed rows' slack, hold and DRC count are the sign-off command's, with extracted parasitics and the kit's DRC deck
+its DRC count is the kit's deck on the final GDS. The routed rows' slack, hold and DRC count are the sign-off command's, with extracted parasitics and the kit's DRC deck
 (93 minutes on run 4). Run 4's
 rows come from the flow's own reports: placement with ideal clocks, the clock tree and global route with propagated clocks
 and estimated or global-route parasitics. Overflow and DRC count are n/a where a run stopped short of global or detailed
@@ -461,8 +461,8 @@ left three classes open::
 Hold passed in both modes at every corner, the worst +0.051 ns at the fast corner. The routed cell area is
 1,889,200 um2 with a wire length of 5.78 m. The worst setup path is a ripple carry of 16 o21ai and nand2 pairs
 (3.5 ns) behind a butterfly output flop that drives 336 fF; the worst paths are excerpted in ``runs/run6_paths.txt``.
-DRC and LVS on its GDS, gate simulation and the project-level checks (rebuilt, levels, goals, faults, record) were not
-finished in this session.
+DRC and LVS on its GDS passed (below); the project-level checks levels, goals, faults and record need a whole run, which
+was not made in this session.
 
 The project's checks on the same database (``make checks`` with the eco results, and the restart report on the bench
 log of commit 3b7133c) passed:
@@ -487,7 +487,8 @@ run 6's. The model check fails on 25 of 96 rows (``runs/run6_model_check.txt``):
 scan (58 ps) and residual-in setup (32 ps, 3.4%) disagree, because those inputs reach logic far from their pins, as on
 run 4. The output groups agree within 2.4%.
 
-LVS passed on run 6's final GDS (``--only drc,lvs``, SRAMs as black boxes, the kit's).
+DRC (the kit's deck, 69 minutes, density not checked by the deck run) and LVS (SRAMs as black boxes, the kit's) passed on
+run 6's final GDS (``--only drc,lvs``).
 
 7.4 Cell area from synthesis to the final database
 --------------------------------------------------

@@ -30,9 +30,9 @@ wire values that gave Metal5 half its capacitance), splits every clock gate into
 needs no latency-balancing chain, and repairs at global route again, and its ECO stage repairs the routed database.
 On run 6's final database the sign-off command passed every check that was run except three: setup misses by 0.430 ns
 on 31 endpoints, 41 clock pins exceed 150 ps of slew at the typical corner, and 3 slew and 1 capacitance misses and 23
-ports without a pin buffer remain. Hold, the layout checks, LVS, power, IR drop, gate simulation, equivalence, the
-RTL match, structure, crossings and the rebuilt views passed, and so did every project check. DRC, the whole run with
-`--record`, and the levels, goals and faults checks were not completed. The figures are in the table below, with the
+ports without a pin buffer remain. Hold, the layout checks, DRC, LVS, power, IR drop, gate simulation, equivalence, the
+RTL match, structure, crossings and the rebuilt views passed, and so did every project check. The whole run with
+`--record`, and the levels, goals and faults checks, were not made. The figures are in the table below, with the
 run that made each.
 
 ## Targets and measured results
