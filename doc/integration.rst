@@ -15,9 +15,9 @@ to the receive front end and the tap words to the analog canceller. Ports, regis
 Sobralia-SIC Interface Specification, and the floorplan and clocking in the Sobralia-SIC Plan. These notes give what the
 chip team needs at the boundary.
 
-Every figure below comes from run 4, the routed database of the frozen RTL, and will be replaced by those of the final
-run. Run 4 is not signed off (setup, hold and the core clock targets are missed inside the block). Its figures were
-taken on a copy whose three clock trunk buffers are renamed, with parasitics extracted by the view flow (section 8).
+The clock and IR figures below come from run 6's final database (after its ECO stage), and the others from run 4, the
+first routed database of the frozen RTL; they will be replaced by those of the signed-off run. Neither run is signed
+off (run 6 misses setup by 0.430 ns inside the block).
 
 2 Pins
 ======
@@ -119,23 +119,23 @@ Clock               Functional  Shift    Setup
 ==================  ==========  =======  ===========
 
 The insertion delay of each clock is the arrival of its rising edge at the registers and SRAM clock pins, measured from
-the clock pin without derates. The figures of run 4 are given below, at the slow corner with maximum RC and at the fast
-corner with minimum RC. The targets are 2.7 ns insertion and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns for the
-lane clocks, at the slow corner. ``core_clk`` misses both in run 4.
+the clock pin without derates. The figures of run 6's final database are given below, at the slow and fast corners with
+the nominal extraction. The targets are 2.7 ns insertion and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns for
+the lane clocks, at the slow corner, and run 6 meets them.
 
 ==============  =======================  ==========  =======================  ==========
 Clock           Slow: min / mean / max   Slow skew   Fast: min / mean / max   Fast skew
 ==============  =======================  ==========  =======================  ==========
-``core_clk``    2.641 / 2.975 / 3.536    0.895       1.118 / 1.348 / 1.679    0.561
-``lane_clk0``   1.051 / 1.127 / 1.243    0.192       0.443 / 0.495 / 0.546    0.104
-``lane_clk1``   1.020 / 1.111 / 1.195    0.175       0.450 / 0.498 / 0.589    0.140
-``lane_clk2``   0.927 / 1.095 / 1.139    0.213       0.387 / 0.491 / 0.567    0.179
-``lane_clk3``   1.078 / 1.118 / 1.207    0.130       0.471 / 0.489 / 0.523    0.052
-``ring_clk``    1.079 / 1.136 / 1.170    0.092       0.452 / 0.494 / 0.517    0.065
+``core_clk``    1.789 / 1.938 / 2.284    0.495       0.850 / 0.937 / 1.150    0.300
+``lane_clk0``   0.808 / 0.912 / 1.167    0.359       0.364 / 0.443 / 0.579    0.214
+``lane_clk1``   0.655 / 0.784 / 0.910    0.255       0.289 / 0.373 / 0.444    0.156
+``lane_clk2``   0.683 / 0.805 / 0.915    0.232       0.309 / 0.366 / 0.416    0.108
+``lane_clk3``   0.796 / 0.883 / 1.106    0.309       0.373 / 0.415 / 0.512    0.139
+``ring_clk``    0.793 / 0.888 / 1.022    0.229       0.368 / 0.413 / 0.469    0.102
 ==============  =======================  ==========  =======================  ==========
 
-The nine SRAMs hang on the register tree. Their clock pins lead the mean register arrival by 0.009 to 0.204 ns at the
-slow corner, and lie between 0.084 ns ahead and 0.023 ns behind it at the fast corner.
+The nine SRAMs hang on the register tree. Their clock pins arrive between 0.136 ns ahead of and 0.065 ns after the mean
+register arrival at the slow corner.
 
 4 Resets
 ========
@@ -236,8 +236,8 @@ straps start at x = 28.08 um and VDD straps at x = 40.08 um, both at a pitch of 
 TopMetal1 shape and leaves TopMetal2 free, so the chip's TopMetal2 grid should connect to every strap wherever it
 crosses one.
 
-The static IR drop of run 4 is 0.27% (3.2 mV) on the worse rail at 136.9 mW, the power of the testbench's workload run
-at the typical corner. This figure is an estimate in one respect: the analysis holds every TopMetal1 strap at the supply
+The static IR drop of run 6 is 0.156% (1.87 mV) on the worse rail (VDD) at 164.3 mW, the power of the testbench's
+workload run at the typical corner. This figure is an estimate in one respect: the analysis holds every TopMetal1 strap at the supply
 along its whole length. The drop of the chip's own grid down to the straps adds to it, and the two together must stay
 within the 3% limit.
 
