@@ -100,48 +100,61 @@ proc report_design_rules {label fanout_limit} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $fanout_misses]
 }
 
-# Global-route overflow summed over every gcell and routing layer of
-# the block's gcell grid, which each global route writes back; the
-# worst gcells are logged with it
-proc route_overflow {label} {
+# Gcells whose global-route usage exceeds capacity on a routing layer,
+# read from the block's gcell grid, which every global route writes
+# back: excess, layer, box in um, usage and capacity of each
+proc overflow_gcells {} {
     set block [ord::get_db_block]
     set grid  [$block getGCellGrid]
     if {$grid eq "NULL"} {
-        utl::error FLW 967 "$label: the block has no gcell grid"
+        utl::error FLW 967 "the block has no gcell grid"
     }
     set tech    [[ord::get_db] getTech]
     set dbu     [$block getDbUnitsPerMicron]
     set columns [$grid getGridX]
     set rows    [$grid getGridY]
-    set total   0
-    set cells   {}
+    lappend columns [[$block getDieArea] xMax]
+    lappend rows    [[$block getDieArea] yMax]
+    set cells {}
     for {set level 1} {$level <= [$tech getRoutingLayerCount]} {incr level} {
         set layer [$tech findRoutingLayer $level]
-        for {set x 0} {$x < [llength $columns]} {incr x} {
-            for {set y 0} {$y < [llength $rows]} {incr y} {
+        for {set x 0} {$x < [llength $columns] - 1} {incr x} {
+            for {set y 0} {$y < [llength $rows] - 1} {incr y} {
                 set usage    [$grid getUsage $layer $x $y]
                 set capacity [$grid getCapacity $layer $x $y]
                 if {$usage > $capacity} {
-                    set total [expr {$total + $usage - $capacity}]
-                    lappend cells [list [expr {$usage - $capacity}] [$layer getName] \
-                        [expr {double([lindex $columns $x]) / $dbu}] [expr {double([lindex $rows $y]) / $dbu}] \
-                        $usage $capacity]
+                    set box {}
+                    foreach value [list [lindex $columns $x] [lindex $rows $y] \
+                                       [lindex $columns [expr {$x + 1}]] [lindex $rows [expr {$y + 1}]]] {
+                        lappend box [expr {double($value) / $dbu}]
+                    }
+                    lappend cells [list [expr {$usage - $capacity}] [$layer getName] {*}$box $usage $capacity]
                 }
             }
         }
     }
+    return $cells
+}
+
+# Total overflow, logged with the worst gcells
+proc route_overflow {label} {
+    set cells [overflow_gcells]
+    set total 0
+    foreach cell $cells {
+        set total [expr {$total + [lindex $cell 0]}]
+    }
     utl::info FLW 967 [format "%s: overflow %g in %d gcells" $label $total [llength $cells]]
     foreach cell [lrange [lsort -real -decreasing -index 0 $cells] 0 9] {
-        lassign $cell excess layer x y usage capacity
-        utl::info FLW 967 [format "  %s gcell at %.1f %.1f um: usage %g of %g" $layer $x $y $usage $capacity]
+        lassign $cell excess layer x0 y0 x1 y1 usage capacity
+        utl::info FLW 967 [format "  %s gcell at %.1f %.1f um: usage %g of %g" $layer $x0 $y0 $usage $capacity]
     }
     return $total
 }
 
 # Hold repair, called again while it still improves: a later call
 # starts from the routes and parasitics of the buffers that the last
-# one added, and the first call on run 4 stopped at -0.55 ns where a
-# second reached zero.
+# one added (on run 4's database one call stopped once at -0.55 ns
+# where a second reached zero).
 proc repair_hold {iterations passes} {
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set before [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
@@ -152,4 +165,75 @@ proc repair_hold {iterations passes} {
         utl::info FLW 968 [format "hold pass %d: TNS %.3f to %.3f ns" $pass $before $after]
         if {$after <= $before} break
     }
+}
+
+# Master of every instance, to tell new and resized cells afterwards
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Cells added and resized since masters was taken
+proc report_changed_cells {label masters} {
+    set added   [dict create]
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name   [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            dict incr added $master
+        } elseif {[dict get $masters $name] ne $master} {
+            incr resized
+        }
+    }
+    set count 0
+    set kinds {}
+    foreach master [lsort [dict keys $added]] {
+        incr count [dict get $added $master]
+        lappend kinds "[dict get $added $master] $master"
+    }
+    utl::info FLW 960 "$label: $count cells added ([join $kinds {, }]), $resized resized"
+}
+
+# Detailed placement that moves only the cells added or resized since
+# masters was taken; every other placed cell is locked meanwhile, so
+# that legalization shifts no neighbours and reroutes few nets.
+proc legalize_changed_cells {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 969 "[llength $locked] unchanged cells held in place during legalization"
+}
+
+# Legalizes the changed cells again under placement blockages over the
+# overflowing gcells and a margin round them, which moves them out; the
+# blockages are removed afterwards.
+proc move_changed_cells_out {masters margin} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set blockages {}
+    foreach cell [overflow_gcells] {
+        lassign $cell excess layer x0 y0 x1 y1
+        lappend blockages [odb::dbBlockage_create $block \
+            [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+            [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    }
+    legalize_changed_cells $masters
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    utl::info FLW 954 "changed cells legalized again outside [llength $blockages] overflowing gcells"
 }

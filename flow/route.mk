@@ -7,8 +7,8 @@
 # ================================================================
 
 # ORFS's own repair and antenna steps at global route are replaced by
-# post_grt.tcl, which repairs only when the slack calls for it and then
-# protects the antennas of the repaired nets too.
+# post_grt.tcl, which repairs whenever GRT_REPAIR is 1 and then protects
+# the antennas of the repaired nets too.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl

@@ -523,3 +523,9 @@ structure, equivalence with the synthesized netlist, the RTL match and crossings
 ones (``--only rebuilt``). The goals check needs the figures of a whole run and could not be judged alone; the figures
 that it holds are within their bounds where measured (die area 3,883,400 um\ :sup:`2`, recursion 2,540 cycles, hop 863
 cycles, restart spread 0).
+
+After run 6, ``flow/post_grt.tcl`` was changed to legalize only the new and resized cells with every other cell locked,
+to move changed cells out of any gcell left over capacity (up to three rounds), and to call hold repair again while it
+improves. On run 4's database it ended with no overflow, setup -5.475 to -2.112 ns and hold -1.124 to +0.050 ns after
+repair (887 cells added, two identical runs), but the antenna repair after it took back 0.6 ns of setup and 0.4 ns of
+hold, dropping the non-default rules of two gated clock nets; that loss is open. This version has not been run on run 6.
