@@ -529,3 +529,10 @@ to move changed cells out of any gcell left over capacity (up to three rounds), 
 improves. On run 4's database it ended with no overflow, setup -5.475 to -2.112 ns and hold -1.124 to +0.050 ns after
 repair (887 cells added, two identical runs), but the antenna repair after it took back 0.6 ns of setup and 0.4 ns of
 hold, dropping the non-default rules of two gated clock nets; that loss is open. This version has not been run on run 6.
+
+The ECO stage was also run whole on run 4's routed database (``make eco FLOW_CHAIN=0``, four threads, 60 minutes, of
+which two antenna rounds took 31). Checked by the sign-off command's slack, electrical, clocks, routing and antenna
+checks, it took setup from -5.252 ns on 663 endpoints to -2.654 ns on 357, hold from -0.422 and -0.301 ns to -0.098 and
+-0.080 ns, and slew and capacitance misses from 287 and 141 to 116 and 19, with a clean route. Its estimates on rerouted
+nets that cross macros were optimistic (-0.646 ns estimated, -2.654 ns extracted), which is why the placement
+keep-outs of run 6 came first.
