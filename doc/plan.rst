@@ -314,14 +314,13 @@ them only round the macros' ends on Metal5, because the SRAMs block Metal1 to Me
 worst routed paths. The south ports are driven from the channel between ref_bins and spectra, and their wires run under
 the memories.
 
-Two pockets that a net can leave only round a macro are kept free as well. The west column beside fft_dl1 and fft_dl0
-(x up to 110 um, y = 976.8 to 1,371.5 um) is a placement keep-out, because every net that crosses the delay-line stack
-west of its east end runs upright through it (run 5 routed 316 nets 4 to 6 mm round the stack). The lane band above
-out_buf (x from 1,440.5 um, y from 1,638.9 um) is a soft keep-out: global placement puts no cells there, while
-legalization may still put the lane 3 pin buffers and repair cells in its rows. In run 6 the placer had filled it with
-the engine's last stages, whose nets ran round out_buf's west end to the logic below it (the worst routed path, a
-butterfly output of 336 fF). Lane 3's logic therefore sits in the lane band west of out_buf, up to about 500 um from
-its pins, which its 50 ns period allows.
+The west column beside fft_dl1 and fft_dl0 (x up to 110 um, y = 976.8 to 1,371.5 um) is a placement keep-out as well,
+because every net that crosses the delay-line stack west of its east end runs upright through it (run 5 routed 316 nets
+4 to 6 mm round the stack). The lane band above out_buf is a similar dead end, since out_buf is flush with the east
+edge: run 6 placed the engine's last stages there, and the worst routed path started at a butterfly flop there whose
+net ran round out_buf's west end (336 fF). A soft keep-out over that part of the band (run 7) moved those stages into
+out_buf's pin channel, but it pushed lane 3's logic west and the lane band's west end to 87% density, and global
+routing there did not converge. The band is therefore left open, and the paths from it are repaired after routing.
 
 7.3 Regions
 -----------

@@ -209,20 +209,6 @@ puts [format "keep-out in the west column: %.2f to %.2f um" [expr {double($pocke
 # the channels keep theirs.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The lane band above the output buffer is a pocket too: out_buf is flush
-# with the east edge, so a net from there to the logic below runs round
-# its west end. In run 6 the placer filled it with the engine's last
-# stages (twiddle_2, bf2i_3, delay_6), and the worst routed paths came
-# from a butterfly flop there whose 240 um net routed 336 fF round the
-# macro. The keep-out is soft, so global placement leaves it to the
-# port buffers and repair cells that legalization puts beside the lane 3
-# pins; the rows stay.
-set band_x0 [expr {round($out_buf_x * $dbu)}]
-set band_y0 [expr {round(($out_buf_y + $height(out_buf) + $halo) * $dbu)}]
-set band    [odb::dbBlockage_create $block $band_x0 $band_y0 [$core xMax] [$core yMax]]
-$band setSoft
-puts [format "soft keep-out above out_buf: x from %.2f um, y from %.2f um" [expr {double($band_x0) / $dbu}] [expr {double($band_y0) / $dbu}]]
-
 # The east pins go into the channels beside the east column, so the
 # pins are placed once the macros stand.
 source [file join [file dirname [info script]] pins.tcl]
