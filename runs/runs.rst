@@ -31,6 +31,9 @@ Run   RTL                  Stage            WNS (ns)  TNS (ns)    Hold    Overfl
 6     pocket kept free     global route     -1.504    -227.0      +0.051  0         n/a    85,917        n/a
 6     pocket kept free     routed           -1.040    -54.2       +0.021  0         n/a    85,917        n/a
 6     pocket kept free     ECO, GDS         -0.430    -6.6        +0.051  0         0      85,917        n/a
+7     out_buf band kept    placement        -0.207    -3.3        +0.244  n/a       n/a    85,917        62%
+7     out_buf band kept    clock tree       -0.986    -85.3       +0.040  n/a       n/a    85,917        n/a
+7     out_buf band kept    global route     stopped   n/a         n/a     863       n/a    85,917        n/a
 ====  ===================  ===============  ========  ==========  ======  ========  =====  ============  ===========
 
 Logic cells of runs 5 and 6 are run 4's count; their RTL differs only by one flip-flop in the core
@@ -536,3 +539,35 @@ checks, it took setup from -5.252 ns on 663 endpoints to -2.654 ns on 357, hold 
 -0.080 ns, and slew and capacitance misses from 287 and 141 to 116 and 19, with a clean route. Its estimates on rerouted
 nets that cross macros were optimistic (-0.646 ns estimated, -2.654 ns extracted), which is why the placement
 keep-outs of run 6 came first.
+
+8 Run 7: the lane band above out_buf kept free
+==============================================
+
+Run 6's worst routed paths started at ``fft.bf2i_3.out_data[14]``, a butterfly output flop that the placer had put in
+the lane band above out_buf (2,016 um, 1,644 um), with its loads below the macro (2,004 um, 1,406 um). out_buf is flush
+with the east edge, so the net routed round its west end, about 1.2 mm for 240 um, and carried 336 fF. A count of run
+6's placement found 5,223 cells in that part of the band (x from 1,440 um, y from 1,639 um), among them 626 flip-flops
+of the engine's last stages (twiddle_2, bf2i_3, delay_6) and only 147 of lane 3.
+
+Run 7 made that part of the band a soft placement blockage (commit bf8af8d). Global placement then left 20 cells there,
+and the engine's last stages moved into out_buf's pin channel, but lane 3's logic moved west with the rest of the lane
+band. The stages gave::
+
+    [INFO FLW-0961] after placement repair: setup WNS -0.207 ns TNS -3.3 ns
+    [INFO FLW-0961] after hold repair: setup WNS -0.986 ns TNS -85.3 ns, hold WNS 0.040 ns TNS 0.0 ns
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_port_net_lane_clk0_regs
+
+Global routing held 863 overflowing edges after 15 of its 30 rounds, 848 of them at the lane band's west end and the
+top of the west column (x 0 to 200 um, y 1,400 to 1,800 um), and after 30 rounds it began to drop the non-default rules
+of the lane clock trees one net at a time (six nets in 40 minutes). The cell area there had risen from 61% and 46% of
+the rows to 87% in both 100 um bins at the top of the band. The run was stopped at global route, and the blockage was
+withdrawn (commit 5d6682c). Run 7 also showed that placement alone did not lose the butterfly paths (-0.207 ns, the
+same bf2i_3 to bf2ii_3 adders), so those paths are left to the repairs after routing.
+
+A related finding, not acted on in the flow: after the tree stage of run 6, 61 clock gate copies sit more than 40 um
+from the centre of their registers, the farthest 200 um, because the legalization that follows their creation (run 6:
+up to 273 um of displacement, run 7: 257 um) finds the rows near them full. Fixing every copy at its registers' centre
+(tried on run 6's tree database) pushed the registers away instead and still left 23 to 34 copies more than 40 um from
+their registers. Those copies drive the clock pins over 150 ps at the typical corner, and the ECO stage now gives each
+such group of pins a buffer at its centre.
