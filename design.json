@@ -130,7 +130,8 @@
       "+test=settings",
       "+test=idle_gap",
       "+test=ring",
-      "+test=exact"
+      "+test=exact",
+      "+test=exact_edge"
     ]
   },
   "spec": "doc/interface.rst",

@@ -481,12 +481,63 @@ Run                 Covers                                                      
 +test=idle_gap      an idle transmitter and a reference with 47 empty bins, weights and
                     taps holding
 +test=ring          reads, writes, forwarding, colliding requests, overrun, W1C status
++test=exact         the first loop after a core reset against the model bit for bit, and
+                    14 output blocks sample by sample, the last six with a reference whose
+                    real parts take the rotated difference of the 64-point stage to -32752
++test=exact_edge    the same first loop with three times the leakage under a smaller
+                    reference, then 17 blocks, of which five come from windows found from
+                    the weights that take that difference to -32752 in the inverse
+                    transform
 ==================  ========================================================================  =========================
 
 Every run checks the DAC path sample by sample against the transmitted stream, with character replacement applied by the
 bench lanes, and carries the single-port conflict assertion. The goals are 3,400 cycles for recursion_cycles, 880 for
 hop_cycles and 1 for restart_spread_cycles. The sign-off command runs the bench on the RTL and on the netlists, with
 coverage and mutants.
+
+Of the survivors of the sign-off command's default draw of mutants, those listed below change nothing at the ports or
+registers while ``test_mode`` is 0, so no run can catch them. The reasons come from reading the RTL, and mutant
+104 was also simulated with every run but +test=exact_edge.
+
+======  ==========================  ==========================================================================
+Mutant  Place                       Reason
+======  ==========================  ==========================================================================
+29      sram_1p_256x32.sv:44,       The macro output changes only on a read, so a read register that loads in
+        weights                     every cycle holds the same value as one that loads after each read.
+31      reset_sync.sv:54, the       This copy releases the output stream three cycles before the rest of the
+        output stream's copy        core. In those cycles every input of the output stream still has its reset
+                                    value (no hop start, multiframe counter at 0, canc_enable 0), so none of
+                                    its registers moves.
+90      sram_1p_256x32.sv:25,       A read enable during a write makes the macro write through to its output,
+        ref_window                  but the read register loads only in the cycle after a read.
+92      out_stream.sv:157           The reset clears ``sending``, so the first read after it is a block start,
+                                    which sets the index to 1 before the index is used.
+96      lane_rx.sv:280, lane 2      The /A/ count is 0 in SEARCH and CGS, because every way into those states
+                                    clears it, so the count alone decides the write.
+97      fft_bf2ii.sv:87,            The live flag is 1 in every stage once the first frame after a reset has
+        second butterfly over 4     passed. Before that, the extra outputs that the early flag lets through
+                                    carry tag 0 from the stage's cleared tag register, and every consumer
+                                    takes only tags 1 to 3.
+104     hop_seq.sv:438              A claim of res_window for a fold or correction is granted at the end of
+                                    the next frame 1 instead of at once. dW then completes six cycles after
+                                    that hop's schedule goes idle (hop cycle 827 against 821 with the link
+                                    running), and the next hop starts only at the next hop cycle 0, so hop m
+                                    is unchanged. Only a lane_sysref that moves hop cycle 0 into those six
+                                    cycles during a fold or correction would delay hop m, and the
+                                    specification does not fix the cycle in which dW completes, so no check
+                                    can tell which hop is right.
+106     fitter.sv:845               The held sum is used in the first advancing cycle after its load, and it
+                                    loads only in advancing cycles, so the extra loads come after each use.
+======  ==========================  ==========================================================================
+
+Mutant 6 (fft_bf2ii.sv:123) is not equivalent. It moves the saturation test of the real part of the rotated difference
+in the 64-point stage from -32768 to -32752. Only an inverse transform uses that part, so only frame 3 can show it, one
+LSB at one position, and only if Y = rs(W X, 13) carries about 16,384 in each of eight bins. The weights of a first loop
+at the usual leakage are too small for that, so +test=exact_edge triples the leakage. Its windows repeat every 128
+samples, so that they hold only even bins, and each is tuned so that the difference reaches -32752. The last two stage
+pairs halve the error and can round it away, so five windows with different bins or tuned halves are sent, one hop
+each. The same fault in the imaginary part, which the forward transform uses, is caught by the edge reference of
++test=exact.
 
 The Python model in ``model/`` is bit-accurate to the interface specification. ``make model`` writes the test vectors
 into ``tests/cases/`` and runs its self-test against floating-point references. ``make unit`` runs the engine unit bench

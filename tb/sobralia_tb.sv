@@ -11,6 +11,8 @@ module sobralia_tb;
     import sobralia_model_pkg::taps_t;
     import sobralia_model_pkg::exact_model;
     import sobralia_model_pkg::tap_output_word;
+    import sobralia_model_pkg::rs;
+    import sobralia_model_pkg::saturate_to;
 
     // ------------------------------------------------------------
     // Register map
@@ -1378,11 +1380,190 @@ module sobralia_tb;
         exact_model::transform(samples_re, samples_im, 1'b0, e_re, e_im);
     endfunction
 
+    // A reference that repeats every 128 samples has only even bins. With Y
+    // saturated in the bins k = a + 32 mod 64 and tuned in the bins k = a mod 64,
+    // or the other way round, frame 3 reaches its 64-point stage with -32752 in the
+    // imaginary part of the rotated difference at position a + 32, one step from
+    // the value whose negation saturates. Only the weights decide which group a can
+    // get there.
+    localparam real EDGE_DRIVE = 34000.0;
+
+    // Window of one candidate, and the two sums of the first stage pair that
+    // meet in that difference
+    function automatic void edge_trial(input bins_t w_re, input bins_t w_im, input int group, input real level,
+                                       input bit swap, output bins_t x_re, output bins_t x_im, output longint tuned,
+                                       output longint partner);
+        real    drive_re [8];
+        real    drive_im [8];
+        int     bin [8];
+        bins_t  spectrum_re;
+        bins_t  spectrum_im;
+        longint y_im [8];
+        for (int i = 0; i < 8; i++) begin
+            real size;
+            bin[i]      = group + 32 * i;
+            size        = ((i % 2 == 0) != swap) ? level : EDGE_DRIVE;
+            size        = (i % 2 == 0) ? -size : size;
+            drive_re[i] = (w_im[bin[i]] < 0) ? -size : size;
+            drive_im[i] = (w_re[bin[i]] < 0) ? -size : size;
+        end
+        for (int n = 0; n < 256; n++) begin
+            real sum_re;
+            real sum_im;
+            sum_re = 0.0;
+            sum_im = 0.0;
+            for (int i = 0; i < 8; i++) begin
+                real angle;
+                angle   = 2.0 * PI * real'((bin[i] * n) % 256) / 256.0;
+                sum_re += drive_re[i] * $cos(angle) - drive_im[i] * $sin(angle);
+                sum_im += drive_re[i] * $sin(angle) + drive_im[i] * $cos(angle);
+            end
+            x_re[n] = longint'(clip16(sum_re / 16.0));
+            x_im[n] = longint'(clip16(sum_im / 16.0));
+        end
+        exact_model::transform(x_re, x_im, 1'b0, spectrum_re, spectrum_im);
+        for (int i = 0; i < 8; i++) begin
+            y_im[i] = rs(w_re[bin[i]] * spectrum_im[bin[i]] + w_im[bin[i]] * spectrum_re[bin[i]], 13, 16);
+        end
+        tuned   = saturate_to(rs(y_im[0] + y_im[4], 1, 16) + rs(y_im[2] + y_im[6], 1, 16), 16);
+        partner = saturate_to(rs(y_im[1] + y_im[5], 1, 16) + rs(y_im[3] + y_im[7], 1, 16), 16);
+    endfunction
+
+    // Source index minus reference index, from the newest 16 reference samples
+    function automatic longint source_offset();
+        int newest;
+        newest = reference_count - 1;
+        for (longint offset = sources_made - 1 - newest; offset > sources_made - REF_DEPTH + 16 - newest; offset--) begin
+            bit same;
+            same = 1'b1;
+            for (int j = 0; j < 16; j++) begin
+                if (source_re[int'((newest - j + offset) % REF_DEPTH)] != history_re[(newest - j) % HISTORY_DEPTH] ||
+                    source_im[int'((newest - j + offset) % REF_DEPTH)] != history_im[(newest - j) % HISTORY_DEPTH]) begin
+                    same = 1'b0;
+                end
+            end
+            if (same) begin
+                return offset;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Finds a group, a half to tune and a level for the weights, other than the
+    // earlier windows', and queues the window so that it fills frame 1 of hop
+    localparam int EDGE_WINDOWS = 5;
+
+    bit edge_used [8][2];
+    int edge_hop [WINDOWS];
+
+    function automatic bit add_edge_window(input int hop, input int known_hop, input bins_t w_re, input bins_t w_im);
+        bins_t  x_re;
+        bins_t  x_im;
+        longint tuned;
+        longint partner;
+        longint offset;
+        longint rotated;
+        offset = source_offset();
+        if (offset < 0) begin
+            note("no source index matches the newest reference samples");
+            return 1'b0;
+        end
+        for (int choice = 0; choice < 16; choice++) begin
+            int  group;
+            bit  edge_swap;
+            real low;
+            real high;
+            group     = 16 + 2 * (choice % 8);
+            edge_swap = choice >= 8;
+            if (edge_used[choice % 8][edge_swap]) begin
+                continue;
+            end
+            edge_trial(w_re, w_im, group, EDGE_DRIVE, edge_swap, x_re, x_im, tuned, partner);
+            if (edge_swap ? (tuned == -32768 && partner >= 32737) : (partner == 32767 && tuned <= -32738)) begin
+                low  = 0.0;
+                high = EDGE_DRIVE;
+                repeat (40) begin
+                    edge_trial(w_re, w_im, group, (low + high) / 2.0, edge_swap, x_re, x_im, tuned, partner);
+                    if (edge_swap ? partner < 32737 : tuned > -32738) begin
+                        low = (low + high) / 2.0;
+                    end else begin
+                        high = (low + high) / 2.0;
+                    end
+                end
+                for (real level = low - 20.0; level < high + 20.0; level += 0.05) begin
+                    edge_trial(w_re, w_im, group, level, edge_swap, x_re, x_im, tuned, partner);
+                    rotated = rs(tuned - partner, 1, 16);
+                    if (rotated == -32752 && (edge_swap ? tuned == -32768 : partner == 32767)) begin
+                        for (int n = 0; n < 128; n++) begin
+                            window_re[window_count][n] = int'(x_re[n]);
+                            window_im[window_count][n] = int'(x_im[n]);
+                        end
+                        window_start[window_count] = longint'(hop_newest[known_hop % 64]) + 128 * (hop - known_hop) - 255 +
+                                                     offset;
+                        edge_hop[window_count] = hop;
+                        edge_used[choice % 8][edge_swap] = 1'b1;
+                        window_count++;
+                        note($sformatf("edge window for hop %0d: bins %0d mod 32, %0s tuned to %0.2f", hop, group,
+                                       edge_swap ? "partner" : "first half", level));
+                        return 1'b1;
+                    end
+                end
+            end
+        end
+        note("no bin group of these weights reaches the saturation edge of the inverse transform");
+        return 1'b0;
+    endfunction
+
+    // Frame 1 of each window's hop must hold that window
+    function automatic bit edge_windows_in_place();
+        for (int i = 0; i < window_count; i++) begin
+            for (int n = 0; n < 256; n++) begin
+                if (history_re[(hop_newest[edge_hop[i] % 64] - 255 + n) % HISTORY_DEPTH] != window_re[i][n % 128] ||
+                    history_im[(hop_newest[edge_hop[i] % 64] - 255 + n) % HISTORY_DEPTH] != window_im[i][n % 128]) begin
+                    return 1'b0;
+                end
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    // Cancellation blocks of hops first_hop to last_hop - 1 against the output
+    // blocks computed from the reference and the given weights
+    task automatic compare_blocks(input int first_hop, input int last_hop, input bins_t w_re, input bins_t w_im,
+                                  inout int compared);
+        for (int hop = first_hop; hop < last_hop; hop++) begin
+            bins_t x_re;
+            bins_t x_im;
+            bins_t y_re;
+            bins_t y_im;
+            int    errors;
+            wait_until_cycle((hop + 2) * HOP_CYCLES + 600);
+            reference_bins(hop, x_re, x_im);
+            exact_model::output_block(x_re, x_im, w_re, w_im, y_re, y_im);
+            errors = 0;
+            for (int n = 0; n < 128; n++) begin
+                int index;
+                index = (hop_newest[hop % 64] - 127 + n) % HISTORY_DEPTH;
+                if (receive.canc_tag[index] != hop_newest[hop % 64] - 127 + n ||
+                    longint'(receive.canc_re[index]) != y_re[128 + n] || longint'(receive.canc_im[index]) != y_im[128 + n]) begin
+                    if (errors == 0) begin
+                        fail($sformatf("block of hop %0d, sample %0d: %0d %0d, computed %0d %0d", hop, 128 + n,
+                                       receive.canc_re[index], receive.canc_im[index], y_re[128 + n], y_im[128 + n]));
+                    end
+                    errors++;
+                end else begin
+                    compared++;
+                end
+            end
+            expect_true(errors == 0, $sformatf("%0d samples of the block of hop %0d differ", errors, hop));
+        end
+    endtask
+
     // After a core reset the first loop starts from cleared spectra, weights and
     // taps, so its taps and weights follow exactly from the two frames it used.
     // A long SETTLE keeps those weights for 15 hops, in which every cancellation
     // sample is compared with the output block computed from them.
-    task automatic test_exact();
+    task automatic test_exact(input bit windows);
         bins_t       w_re;
         bins_t       w_im;
         logic [79:0] words;
@@ -1392,11 +1573,21 @@ module sobralia_tb;
         default_settings(2, 400);
         settings.settle = 15;
         settings.lambda = 1;
+
+        // Three times the usual leakage, under a smaller reference so that the
+        // residual does not clip, gives first-loop weights large enough for the
+        // windows of the inverse transform's saturation edge
+        if (windows) begin
+            for (int t = 0; t < TAPS; t++) begin
+                leak_gain_re[t] *= 3.0;
+                leak_gain_im[t] *= 3.0;
+            end
+        end
         plan_receive();
         // A reference near full scale, clipped at times, drives the transforms and
         // products into their saturation paths
         source_mode = SOURCE_WHITE;
-        source_rms  = 16000.0;
+        source_rms  = windows ? 6000.0 : 16000.0;
         bring_up(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC, 4.0);
 
         // First step of the taps
@@ -1439,36 +1630,40 @@ module sobralia_tb;
         expect_true(matching_hops == 1, $sformatf("taps %020h after the first loop match %0d candidate residual hops",
                                             words, matching_hops));
 
-        // Output blocks with those weights
+        // Output blocks with those weights, white at first and then with the
+        // reference that takes the 64-point stage to the edge of saturation in the
+        // forward transform, or with windows that take it there in the inverse
+        // transform. Each window fills one hop alone, since the next one follows
+        // 128 samples later.
         compared = 0;
-        for (int hop = strobe_hop + 4; hop < strobe_hop + 12 && matching_hops == 1; hop++) begin
-            bins_t x_re;
-            bins_t x_im;
-            bins_t y_re;
-            bins_t y_im;
-            int    errors;
-            wait_until_cycle((hop + 2) * HOP_CYCLES + 600);
-            reference_bins(hop, x_re, x_im);
-            exact_model::output_block(x_re, x_im, w_re, w_im, y_re, y_im);
-            errors = 0;
-            for (int n = 0; n < 128; n++) begin
-                int index;
-                index = (hop_newest[hop % 64] - 127 + n) % HISTORY_DEPTH;
-                if (receive.canc_tag[index] != hop_newest[hop % 64] - 127 + n ||
-                    longint'(receive.canc_re[index]) != y_re[128 + n] || longint'(receive.canc_im[index]) != y_im[128 + n]) begin
-                    if (errors == 0) begin
-                        fail($sformatf("block of hop %0d, sample %0d: %0d %0d, computed %0d %0d", hop, 128 + n,
-                                       receive.canc_re[index], receive.canc_im[index], y_re[128 + n], y_im[128 + n]));
+        if (matching_hops == 1) begin
+            fork
+                begin
+                    if (windows) begin
+                        wait_until_cycle((strobe_hop + 5) * HOP_CYCLES);
+                        for (int i = 0; i < EDGE_WINDOWS; i++) begin
+                            void'(add_edge_window(strobe_hop + 12 + 2 * i, strobe_hop + 4, w_re, w_im));
+                        end
+                        source_mode = SOURCE_WINDOW;
+                    end else begin
+                        wait_until_cycle((strobe_hop + 9) * HOP_CYCLES);
+                        source_mode = SOURCE_EDGE;
                     end
-                    errors++;
-                end else begin
-                    compared++;
                 end
-            end
-            expect_true(errors == 0, $sformatf("%0d samples of the block of hop %0d differ", errors, hop));
+            join_none
+            compare_blocks(strobe_hop + 4, strobe_hop + 12, w_re, w_im, compared);
         end
         note($sformatf("%0d cancellation samples equal to the computed blocks", compared));
         expect_true(compared == 8 * 128, "fewer than eight blocks compared");
+
+        compared = 0;
+        if (matching_hops == 1) begin
+            compare_blocks(strobe_hop + 12, strobe_hop + (windows ? 21 : 18), w_re, w_im, compared);
+            expect_true(edge_windows_in_place(), "an edge window is not the frame 1 window of its hop");
+        end
+        note($sformatf("%0d cancellation samples of the edge %0s equal to the computed blocks", compared,
+                       windows ? $sformatf("windows (%0d sent)", window_count) : "reference"));
+        expect_true(compared == (windows ? 9 : 6) * 128, "too few blocks of the edge reference compared");
     endtask
 
     // ------------------------------------------------------------
@@ -1685,7 +1880,11 @@ module sobralia_tb;
             "exact": begin
                 // The same lane_sysref, under output blocks that are compared exactly
                 clocks.sysref_interval = MULTIFRAME_CYCLES;
-                test_exact();
+                test_exact(1'b0);
+            end
+            "exact_edge": begin
+                clocks.sysref_interval = MULTIFRAME_CYCLES;
+                test_exact(1'b1);
             end
             default:         fail($sformatf("unknown test %s", test_name));
         endcase

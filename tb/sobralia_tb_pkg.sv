@@ -319,11 +319,21 @@ package sobralia_tb_pkg;
     typedef enum int {
         SOURCE_WIFI,
         SOURCE_WHITE,
+        SOURCE_EDGE,
+        SOURCE_WINDOW,
         SOURCE_ZERO
     } source_t;
 
     source_t source_mode = SOURCE_WIFI;
     real     source_rms  = 3000.0;
+
+    // Windows of 128 samples, each repeated from its first source index on
+    localparam int WINDOWS = 8;
+
+    int      window_re [WINDOWS][128];
+    int      window_im [WINDOWS][128];
+    longint  window_start [WINDOWS];
+    int      window_count = 0;
 
     localparam int SAMPLE_DEPTH = 1 << 20;
     localparam int REF_DEPTH    = 1 << 12;
@@ -486,6 +496,37 @@ package sobralia_tb_pkg;
                     SOURCE_WHITE: begin
                         source_re[slot] = clip16(source_rms * gaussian());
                         source_im[slot] = clip16(source_rms * gaussian());
+                    end
+                    // Real parts of at most -16384 and of exactly 16368, 32 samples apart,
+                    // make the rotated difference of the 64-point stage -32752, one step
+                    // from the value whose negation saturates. Every frame gets eight such
+                    // operands whatever its alignment.
+                    SOURCE_EDGE: begin
+                        int  position;
+                        bit  low;
+                        position = int'(sources_made % 64);
+                        low      = (position < 32) ? (position % 2 == 0) : (position % 2 == 1);
+                        source_re[slot] = low ? -16384 - int'($urandom % 16385) : 16368;
+                        source_im[slot] = clip16(source_rms * gaussian());
+                    end
+                    // White until the first window starts
+                    SOURCE_WINDOW: begin
+                        int chosen;
+                        int position;
+                        chosen = -1;
+                        for (int k = 0; k < window_count; k++) begin
+                            if (sources_made >= window_start[k]) begin
+                                chosen = k;
+                            end
+                        end
+                        if (chosen < 0) begin
+                            source_re[slot] = clip16(source_rms * gaussian());
+                            source_im[slot] = clip16(source_rms * gaussian());
+                        end else begin
+                            position        = int'((sources_made - window_start[chosen]) % 128);
+                            source_re[slot] = window_re[chosen][position];
+                            source_im[slot] = window_im[chosen][position];
+                        end
                     end
                     default: begin
                         source_re[slot] = 0;
