@@ -23,8 +23,24 @@ export ECO_SLEW_MARGIN        = 10
 export ECO_CAP_MARGIN         = 10
 export ECO_DRIVE_BUFFER       = sg13g2_buf_4
 
+# Outputs on failing setup paths that drive more than ECO_SETUP_DRIVE_CAP
+# (fF) of routed net get one ECO_SETUP_DRIVE_BUFFER beside them.
+export ECO_SETUP_DRIVE_CAP    = 150
+export ECO_SETUP_DRIVE_BUFFER = sg13g2_buf_8
+
+# A clock net with register pins over ECO_CLOCK_SLEW (ns) at the slow
+# corner gets ECO_CLOCK_BUFFER beside its driver. The slow corner's clock
+# slews are about 1.38 times the typical corner's, where the limit is
+# 150 ps.
+export ECO_CLOCK_SLEW         = 0.18
+export ECO_CLOCK_BUFFER       = sg13g2_buf_8
+
 # Hold endpoints left after repair_timing get one delay cell each, up
 # to ECO_HOLD_CELLS, where the setup slack (ns) has room for it.
+# Hold is repaired to ECO_HOLD_MARGIN (ns): with 0.05 ns, run 8's first
+# ECO ended at -0.035 ns once extracted, on nets that its placement
+# estimates had judged.
+export ECO_HOLD_MARGIN        = 0.08
 export ECO_HOLD_CELL          = sg13g2_dlygate4sd3_1
 export ECO_HOLD_CELLS         = 200
 export ECO_HOLD_SETUP_ROOM    = 1.0

@@ -122,6 +122,51 @@ source $flow_dir/fastroute.tcl
 remove_fillers
 global_route -start_incremental
 
+# Register clock pins over their slew
+# Legalization in the densest rows put some gate copies up to 270 um
+# from their registers, which they then drive over a long wire: in run 6
+# 41 clock pins broke the typical corner's 150 ps (219 ps at worst). A
+# net with pins over ECO_CLOCK_SLEW at the slow corner gets a strong
+# buffer beside its driver, which then drives the whole routed wire. A
+# buffer at the registers instead (run 8's first ECO) left the weak gate
+# on the long wire and added up to 0.4 ns to those registers, and the
+# core and lane_clk1 skews went over their targets. It comes ahead of
+# every timing repair, which then sees the new clock arrivals.
+set slow_clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+    dict lappend slow_clock_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+# A tree buffer that reaches a far register over a long branch keeps its
+# net, and the far registers get a buffer of their own at their centre.
+set clock_buffers 0
+dict for {name pins} $slow_clock_nets {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} continue
+    if {[string match {*buf_16} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        set target [list -load_pins $pins]
+    } else {
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set target [list -net $net]
+    }
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) {*}$target -buffer_name eco_clock_ -net_name eco_clock_net_ \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    incr clock_buffers
+}
+utl::info FLW 989 "clock nets with register pins over $::env(ECO_CLOCK_SLEW) ns: [dict size $slow_clock_nets], $clock_buffers buffers added"
+report_state "after clock buffers"
+
 repair_design -match_cell_footprint -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 report_state "after design repair"
 
@@ -213,6 +258,37 @@ foreach name [violating_pins -max_slew] {
     incr loads
 }
 utl::info FLW 976 "routed nets over their limits: $drivers drivers and $loads load pins buffered, $crossing load pins left on nets across macros"
+
+# Heavy nets on failing paths
+# A routed net that runs round a macro can carry a few hundred fF behind
+# a small driver within its limits (run 6: a butterfly flop driving
+# 336 fF with 0.95 ns of clock-to-output). Each output on a failing
+# setup path that drives more than ECO_SETUP_DRIVE_CAP gets one buffer
+# beside it, which then drives the routed wire. The pins are collected
+# first, because a path does not outlive a netlist change.
+set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(ECO_REPAIR_ITERATIONS) \
+    -endpoint_path_count 1]
+set heavy_pins {}
+foreach path $paths {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [info exists buffered([$db_net getName])]} continue
+        set buffered([$db_net getName]) 1
+        if {[$net capacitance [sta::cmd_scene] max] * 1e15 <= $::env(ECO_SETUP_DRIVE_CAP)} continue
+        if {[string match {*buf_8} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        if {[string match {*buf_16} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend heavy_pins $pin
+    }
+}
+foreach pin $heavy_pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_SETUP_DRIVE_BUFFER) -net [get_nets -of_objects $pin] -buffer_name eco_drive_ \
+        -net_name eco_drive_net_ -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+utl::info FLW 990 "outputs on failing paths over $::env(ECO_SETUP_DRIVE_CAP) fF: [llength $heavy_pins] buffered"
 report_state "after drive buffers"
 step_done "design repair"
 
@@ -232,13 +308,13 @@ step_done "setup repair"
 # functional mode, at its period.
 set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_REPAIR_ITERATIONS) \
     -skip_buffer_removal -match_cell_footprint -verbose
 
 # repair_timing can leave a few hold endpoints (RSZ-0064). Each gets one
 # delay cell on its own pin where its setup slack allows. The endpoints
 # are collected first, because a path does not outlive a netlist change.
-set paths [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+set paths [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
     -group_path_count $::env(ECO_HOLD_CELLS) -endpoint_path_count 1]
 set endpoints [lmap path $paths {get_property $path endpoint}]
 set inserted 0
