@@ -15,9 +15,10 @@ to the receive front end and the tap words to the analog canceller. Ports, regis
 Sobralia-SIC Interface Specification, and the floorplan and clocking in the Sobralia-SIC Plan. These notes give what the
 chip team needs at the boundary.
 
-The clock and IR figures below come from run 6's final database (after its ECO stage), and the others from run 4, the
-first routed database of the frozen RTL; they will be replaced by those of the signed-off run. Neither run is signed
-off (run 6 misses setup by 0.430 ns inside the block).
+The figures below come from run 8's final database, the routed block after its ECO stage (flow commit 66e7515, RTL
+commit 3b7133c), unless a section names another run. Run 8 is not signed off. Inside the block it misses setup by
+0.701 ns on 52 endpoints at the slow corner, and the skew of ``lane_clk1`` is 0.560 ns at the slow corner against its
+0.5 ns target (section 3). The figures will be replaced by those of the signed-off run.
 
 2 Pins
 ======
@@ -25,21 +26,23 @@ off (run 6 misses setup by 0.430 ns inside the block).
 All signal pins are 0.30 by 1.00 um rectangles that touch the block edge. North and south pins are on Metal2, east and
 west pins on Metal3, and bit 0 of every bus has the lowest coordinate. The tables below give the pins of each edge with
 the position of their centres along it (x for north and south, y for east and west). The budget is the delay outside the
-block that the constraints allow. The slack is the block's margin at that budget in run 4, setup at the slow corner and
-hold at the worse of the two corners, in functional mode unless stated.
+block that the constraints allow. The slack is the block's margin at that budget in the sign-off command's timing of
+run 8, given as setup at the slow corner and hold at the worse of the slow and fast corners, in functional mode unless
+stated. A reset's slack is that of its 5.0 ns bound to the synchronizers (setup and recovery), since its hold is not
+timed.
 
 The north edge holds the four lanes, west to east.
 
 =======================  ===  =====  ====================  =========  =========================  ==============
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
-``lane0_rst_n``          in   M2     216.48                async      5.0 ns to synchronizers    2.906
+``lane0_rst_n``          in   M2     216.48                async      5.0 ns to synchronizers    4.157
 ``lane_clk0``            in   M2     221.28
-``lane0_data[19:0]``     in   M2     226.08 to 317.28      lane_clk0  changes 2.0 to 22.0 ns     26.750 / 1.124
+``lane0_data[19:0]``     in   M2     226.08 to 317.28      lane_clk0  changes 2.0 to 22.0 ns     26.399 / 1.582
                                                                       after the clock's edge
-lane 1, same order       in   M2     755.04 to 855.84      lane_clk1  as lane 0
-lane 2, same order       in   M2     1,293.12 to 1,393.92  lane_clk2  as lane 0
-lane 3, same order       in   M2     1,831.68 to 1,932.48  lane_clk3  as lane 0
+lane 1, same order       in   M2     755.04 to 855.84      lane_clk1  as lane 0                  26.476 / 1.589
+lane 2, same order       in   M2     1,293.12 to 1,393.92  lane_clk2  as lane 0                  26.494 / 1.553
+lane 3, same order       in   M2     1,831.68 to 1,932.48  lane_clk3  as lane 0                  26.638 / 1.438
 =======================  ===  =====  ====================  =========  =========================  ==============
 
 The east edge faces the receive front end.
@@ -47,10 +50,10 @@ The east edge faces the receive front end.
 =======================  ===  =====  ====================  =========  =========================  ==============
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
-``res_valid``            in   M3     1,093.68              core_clk   input 3.6 ns               1.935 / 0.098
+``res_valid``            in   M3     1,093.68              core_clk   input 3.6 ns               1.766 / 0.135
 ``res_i[11:0]``          in   M3     1,096.20 to 1,123.92  core_clk   input 3.6 ns
 ``res_q[11:0]``          in   M3     1,126.44 to 1,154.16  core_clk   input 3.6 ns
-``canc_valid``           out  M3     1,347.78              core_clk   output 3.3 ns              2.792 / 0.119
+``canc_valid``           out  M3     1,347.78              core_clk   output 3.3 ns              1.826 / 0.192
 ``canc_i[15:0]``         out  M3     1,350.30 to 1,388.10  core_clk   output 3.3 ns
 ``canc_q[15:0]``         out  M3     1,390.62 to 1,428.42  core_clk   output 3.3 ns
 =======================  ===  =====  ====================  =========  =========================  ==============
@@ -61,12 +64,12 @@ The south edge holds the core clock corner, the DAC path and the analog cancelle
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
 ``core_clk``             in   M2     20.16
-``core_rst_n``           in   M2     24.96                 async      5.0 ns to synchronizers    2.906
-``lane_sysref``          in   M2     29.76                 core_clk   input 3.6 ns               0.662 / 0.052
-``dac_valid``            out  M2     120.00                core_clk   output 2.9 ns              1.293 / 0.267
+``core_rst_n``           in   M2     24.96                 async      5.0 ns to synchronizers    2.096
+``lane_sysref``          in   M2     29.76                 core_clk   input 3.6 ns               1.068 / 0.086
+``dac_valid``            out  M2     120.00                core_clk   output 2.9 ns              0.316 / 0.353
 ``dac_i[15:0]``          out  M2     129.60 to 273.60      core_clk   output 2.9 ns
 ``dac_q[15:0]``          out  M2     283.20 to 427.20      core_clk   output 2.9 ns
-``acan_strobe``          out  M2     436.80                core_clk   output 2.6 ns              2.491 / 0.292
+``acan_strobe``          out  M2     436.80                core_clk   output 2.6 ns              1.840 / 0.361
 ``acan_tap0[19:0]`` to   out  M2     446.40 to 1,204.80    core_clk   output 2.6 ns
 ``acan_tap3[19:0]``
 =======================  ===  =====  ====================  =========  =========================  ==============
@@ -77,21 +80,22 @@ The west edge holds the register ring and the test pins.
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
 ``ring_clk``             in   M3     800.94
-``ring_rst_n``           in   M3     805.14                async      5.0 ns to synchronizers    2.906
-``ring_in_frame``,       in   M3     809.34 to 842.94      ring_clk   input 50 ns, 20 ns in      46.149 / 0.110
+``ring_rst_n``           in   M3     805.14                async      5.0 ns to synchronizers    3.550
+``ring_in_frame``,       in   M3     809.34 to 842.94      ring_clk   input 50 ns, 20 ns in      45.631 / 0.190
 ``ring_in_data[7:0]``                                                 shift
-``ring_out_frame``,      out  M3     847.14 to 880.74      ring_clk   output 50 ns, 20 ns in     45.417 / 0.232
+``ring_out_frame``,      out  M3     847.14 to 880.74      ring_clk   output 50 ns, 20 ns in     45.098 / 0.290
 ``ring_out_data[7:0]``                                                shift
 ``test_mode``            in   M3     884.94                           static in a test
 ``scan_en``              in   M3     889.14                           held by the tester
-``scan_in[12:0]``        in   M3     893.34 to 943.74      chain's    12 ns in shift, 3.6 ns     shift: 25.166
-                                                           clock      otherwise                  / 0.018
-``scan_out[12:0]``       out  M3     947.94 to 998.34      chain's    12 ns in shift             shift: 24.974
-                                                           clock                                 / 0.284
+``scan_in[12:0]``        in   M3     893.34 to 943.74      chain's    12 ns in shift, 3.6 ns     shift: 24.972
+                                                           clock      otherwise                  / 0.088
+``scan_out[12:0]``       out  M3     947.94 to 998.34      chain's    12 ns in shift             shift: 24.185
+                                                           clock                                 / 0.308
 =======================  ===  =====  ====================  =========  =========================  ==============
 
-The lane pins of each lane run in the order ``laneN_rst_n``, ``lane_clkN``, ``laneN_data[0]`` to ``[19]`` at a pitch
-of 4.80 um. South pins of the DAC path and the taps have a pitch of 9.60 um, east pins 2.52 um and west pins 4.20 um.
+The resets of lanes 1 to 3 have 4.380, 4.228 and 3.895 ns of slack. The lane pins of each lane run in the order
+``laneN_rst_n``, ``lane_clkN``, ``laneN_data[0]`` to ``[19]`` at a pitch of 4.80 um. South pins of the DAC path and the
+taps have a pitch of 9.60 um, east pins 2.52 um and west pins 4.20 um.
 
 Every port is constrained with an ``sg13g2_buf_4`` driver and a 20 fF load, so a weaker driver or a heavier load must be
 checked at chip level. The core-clock budgets count from the mean arrival of ``core_clk`` at the block's registers, not
@@ -99,9 +103,12 @@ from the pin, and the chip therefore balances the receive front end against the 
 lane data is timed at the pins against its own clock, so the lane trees are inside the block's budget. The lanes may
 arrive up to four words apart.
 
-Several inputs reach their first cell over a long wire (section 9), so their input capacitance is far above a cell's.
-The largest in run 4 are ``core_rst_n`` (954 fF), ``scan_in[12]`` (482 fF), ``ring_rst_n`` (388 fF), ``res_valid``
-(274 fF), ``lane_sysref`` (176 fF) and ``ring_clk`` (188 fF). The Liberty models give each pin's capacitance.
+Every input except ``core_clk`` and ``lane_sysref`` drives a port buffer of its own, so most inputs present a short
+wire and one buffer input (3 to 40 fF, half of them below 7 fF). ``core_clk`` drives the first buffer of its trunk, and
+``lane_sysref`` reaches a repair buffer over a long wire. The largest input capacitances of run 8 in the slow-corner
+models (maximum RC) are ``lane_sysref`` (162 fF), ``core_clk`` (45 fF), ``lane0_data[6]`` (40 fF), ``lane0_data[5]``
+(39 fF), ``lane1_data[12]`` (38 fF) and ``res_q[6]`` (32 fF). The fast-corner models (minimum RC) give up to 20% less.
+The Liberty models give each pin's capacitance.
 
 3 Clocks
 ========
@@ -119,23 +126,29 @@ Clock               Functional  Shift    Setup
 ==================  ==========  =======  ===========
 
 The insertion delay of each clock is the arrival of its rising edge at the registers and SRAM clock pins, measured from
-the clock pin without derates. The figures of run 6's final database are given below, at the slow and fast corners with
-the nominal extraction. The targets are 2.7 ns insertion and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns for
-the lane clocks, at the slow corner, and run 6 meets them.
+the clock pin without derates. The figures of run 8's final database are given below, at the slow and fast corners
+with the nominal extraction. The targets are 2.7 ns insertion and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns
+for the lane clocks. Every clock meets them except ``lane_clk1``, whose skew at the slow corner is 0.560 ns.
 
 ==============  =======================  ==========  =======================  ==========
 Clock           Slow: min / mean / max   Slow skew   Fast: min / mean / max   Fast skew
 ==============  =======================  ==========  =======================  ==========
-``core_clk``    1.789 / 1.938 / 2.284    0.495       0.850 / 0.937 / 1.150    0.300
-``lane_clk0``   0.808 / 0.912 / 1.167    0.359       0.364 / 0.443 / 0.579    0.214
-``lane_clk1``   0.655 / 0.784 / 0.910    0.255       0.289 / 0.373 / 0.444    0.156
-``lane_clk2``   0.683 / 0.805 / 0.915    0.232       0.309 / 0.366 / 0.416    0.108
-``lane_clk3``   0.796 / 0.883 / 1.106    0.309       0.373 / 0.415 / 0.512    0.139
-``ring_clk``    0.793 / 0.888 / 1.022    0.229       0.368 / 0.413 / 0.469    0.102
+``core_clk``    1.771 / 1.929 / 2.320    0.550       0.842 / 0.929 / 1.194    0.352
+``lane_clk0``   0.706 / 0.864 / 1.164    0.457       0.323 / 0.428 / 0.586    0.263
+``lane_clk1``   0.672 / 0.812 / 1.233    0.560       0.303 / 0.396 / 0.592    0.290
+``lane_clk2``   0.675 / 0.803 / 1.051    0.376       0.314 / 0.382 / 0.479    0.165
+``lane_clk3``   0.753 / 0.854 / 1.086    0.333       0.369 / 0.422 / 0.520    0.152
+``ring_clk``    0.682 / 0.782 / 0.852    0.169       0.356 / 0.397 / 0.430    0.074
 ==============  =======================  ==========  =======================  ==========
 
-The nine SRAMs hang on the register tree. Their clock pins arrive between 0.136 ns ahead of and 0.065 ns after the mean
-register arrival at the slow corner.
+The latest ``lane_clk1`` registers are in the lane's elastic buffer storage (1.233 ns). The flow's own clock reports
+give ``lane_clk1`` a latest arrival of 0.963 ns and a skew of 0.269 ns before the ECO stage, and 1.274 ns and 0.580 ns
+after it, so the excess comes from the ECO stage, which added clock buffers and took the non-default rules off 48 clock
+nets. The lane 1 slacks of section 2 are timed with this tree.
+
+The nine SRAMs hang on the register tree. Their clock pins arrive between 0.111 ns ahead of (``spectra``) and 0.048 ns
+after (``fft_dl0``) the mean register arrival at the slow corner, and between 0.055 ns ahead and 0.069 ns after at the
+fast corner.
 
 4 Resets
 ========
@@ -158,8 +171,7 @@ Reset             Minimum   Reset ends after the release   Effect
 
 No port accepts a transfer while the logic behind it is in reset. The first access after a reset has ended is accepted,
 for example a residual sample in the fourth ``core_clk`` cycle after ``core_rst_n`` rises. The third cycle is the
-register stage that copies the core reset to the regions of the block (Interface Specification, section 7). The run-4
-database predates that stage and releases the core two cycles after ``core_rst_n``.
+register stage that copies the core reset to the regions of the block (Interface Specification, section 7).
 
 The usual order after power-up is as follows.
 
@@ -181,8 +193,8 @@ multiple of 110 cycles is allowed. A pulse that moves the phase also restarts th
 After every core reset a pulse must be sent before the link is enabled. The four elastic buffers are then released
 together at the RELEASE phase of the counter, once every lane is active and has buffered a word. A lane that is not
 ready at the first RELEASE phase after the first lane became active sets STATUS.late_lane, and the link waits for a new
-ILAS. The latency from the transmitter to the DAC path then varies by less than one core cycle (restart report of run 4:
-83 cycles in each of 20 restarts).
+ILAS. The latency from the transmitter to the DAC path then varies by less than one core cycle (restart report of run
+8, RTL simulation of commit 3b7133c: 83 cycles in each of 20 restarts, spread 0).
 
 6 Firmware Settings
 ===================
@@ -236,10 +248,10 @@ straps start at x = 28.08 um and VDD straps at x = 40.08 um, both at a pitch of 
 TopMetal1 shape and leaves TopMetal2 free, so the chip's TopMetal2 grid should connect to every strap wherever it
 crosses one.
 
-The static IR drop of run 6 is 0.156% (1.87 mV) on the worse rail (VDD) at 164.3 mW, the power of the testbench's
-workload run at the typical corner. This figure is an estimate in one respect: the analysis holds every TopMetal1 strap at the supply
-along its whole length. The drop of the chip's own grid down to the straps adds to it, and the two together must stay
-within the 3% limit.
+The static IR drop of run 8 is 0.18% (2.21 mV) on the worse rail (VDD) and 2.14 mV on VSS, at 167.0 mW, the power of
+the testbench's workload run at the typical corner. This figure is an estimate in one respect: the analysis holds every
+TopMetal1 strap at the supply along its whole length. The drop of the chip's own grid down to the straps adds to it, and
+the two together must stay within the specification's 3% limit.
 
 8 Scan
 ======
@@ -248,13 +260,13 @@ Every register is a scan flip-flop on one of 13 chains, and no chain crosses a c
 (``test_mode`` = 1, static) the reset synchronizers pass the reset pins straight to the flip-flops and every clock gate
 is open. With ``scan_en`` = 1 all six clocks shift at 25 MHz (40 ns), and the tester holds every reset released. Each
 ``scan_in`` and ``scan_out`` has 12 ns each way against its chain's clock, counted from the mean register arrival. In
-functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 4 are listed below (12,760
-flip-flops, all shifted in simulation).
+functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 8's final netlist are listed
+below (12,761 flip-flops). Every chain was shifted in simulation, and its simulated length equals the database's.
 
 =========  ==============  =================================
 Chains     Clock           Length (flip-flops)
 =========  ==============  =================================
-0 to 7     ``core_clk``    1,352 each, except chain 7: 1,347
+0 to 7     ``core_clk``    1,352 each, except chain 7: 1,348
 8 to 11    ``lane_clk0``   451 each
            to 3
 12         ``ring_clk``    145
@@ -265,18 +277,18 @@ Chains     Clock           Length (flip-flops)
 
 ``make views`` builds the views below from the final database into the flow's work folder (``views``). The LEF and the
 four Liberty models are also committed in ``views/`` at the top of the project, and sign-off compares them with the ones
-just built. Sizes are those of run 4.
+just built. Sizes are those of run 8.
 
 =======================  ========  ====================================================================================
 View                     Size      Content, and what it leaves out
 =======================  ========  ====================================================================================
-``sobralia.gds``         123.5 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
+``sobralia.gds``         125.2 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
                                    has no metal density fill and no seal ring.
-``sobralia.v``           21.3 MB   Gate-level netlist of every instance, fill cells (``sg13g2_fill_1``,
+``sobralia.v``           19.8 MB   Gate-level netlist of every instance, fill cells (``sg13g2_fill_1``,
                                    ``sg13g2_fill_2``) and antenna diodes (``sg13g2_antennanp``) included. It has no
                                    supply connections.
-``sobralia_logic.v``     14.2 MB   The same netlist without those physical-only cells (205,626 fill cells and 345
-                                   diodes in run 4). The kit has no tap or end cells, and the flow places no decap.
+``sobralia_logic.v``     14.7 MB   The same netlist without those physical-only cells (147,160 fill cells and 257
+                                   diodes in run 8). The kit has no tap or end cells, and the flow places no decap.
 ``sobralia.lef``         56 kB     Outline, signal pins on their edges and layers, VDD and VSS on TopMetal1, and
                                    obstructions over the whole block on Metal1 to Metal5. TopMetal1 is open between the
                                    straps and TopMetal2 is free. It has no antenna data, so the chip must put an
@@ -289,11 +301,11 @@ View                     Size      Content, and what it leaves out
                                    derates, clock uncertainty, the drivers of the inputs, internal paths, and power.
                                    Its setup and hold are single values that ignore the input slew, and one
                                    clock-to-output table serves both the earliest and the latest arrival.
-``sobralia.spef``        111.6 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
+``sobralia.spef``        116.4 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
                                    extraction corner, nominal, and the flow's rule file is the same one, so the slow,
                                    typical and fast corners share this extraction. The typical corner uses it as it
                                    is.
-``sobralia_max.spef``,   111.6 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
+``sobralia_max.spef``,   116.4 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
 ``sobralia_min.spef``    each      derives maximum and minimum RC from it. The slow and fast corners use them. They are
                                    estimates, since the kit's own corner rules are uncalibrated.
 ``sobralia_func.sdc``,   10 kB     The block's constraints as signed off. They source the sign-off command's
@@ -311,40 +323,46 @@ the budgets of section 2. The block's own exceptions are already inside the mode
 Each model was compared, port by port, with OpenSTA on the block itself at the same corner, with the same SPEF (``make
 model-check``). Both sides had every port driven by an ``sg13g2_buf_4``, a 20 fF load, zero port delays, no uncertainty
 and no derates. A port fails when the model lies more than 3% of the block's figure, or 10 ps where that is larger, from
-the block. The worst figure of each group in run 4 is given below in ns (block / model), with the worst port's
-difference over both corners and modes. The shift models agree with the func models on the functional ports.
+the block. The worst figure of each group in run 8 is given below in ns (block / model), with the worst port's
+difference over both corners and modes. The shift models agree with the func models on the functional ports, and the
+scan outputs are timed in shift only.
 
 =================  ==========  =================  =================  ===============  =======
 Group              Figure      Slow               Fast               Worst port       Result
 =================  ==========  =================  =================  ===============  =======
-lanes              setup       -0.325 / -0.273    -0.243 / -0.234    +52 ps           fails
-lanes              hold        0.766 / 0.718      0.414 / 0.405      -56 ps           fails
-link reference     setup       -0.560 / -0.586    -0.484 / -0.475    -26 ps           fails
-link reference     hold        2.186 / 2.229      1.075 / 1.070      +43 ps           passes
-residual in        setup       -1.768 / -1.757    -0.898 / -0.895    +25 ps           passes
-residual in        hold        2.177 / 2.162      1.034 / 1.006      -28 ps           passes
-cancellation out   c2q max     3.860 / 3.917      1.693 / 1.723      +62 ps           passes
-cancellation out   c2q min     3.421 / 3.472      1.505 / 1.530      +51 ps           passes
-DAC path           c2q max     5.668 / 5.652      2.341 / 2.337      -19 ps           passes
-DAC path           c2q min     3.663 / 3.642      1.661 / 1.667      -21 ps           passes
-analog canceller   c2q max     4.813 / 4.870      2.003 / 2.030      +57 ps           passes
-analog canceller   c2q min     3.921 / 3.965      1.687 / 1.708      +44 ps           passes
-ring in            setup       -0.384 / -0.379    -0.191 / -0.207    +29 ps           fails
-ring in            hold        0.640 / 0.611      0.281 / 0.294      -31 ps           fails
-ring out           c2q max     2.617 / 2.632      0.990 / 1.032      +42 ps           fails
-ring out           c2q min     1.990 / 1.993      0.790 / 0.826      +36 ps           fails
-scan in            setup       0.368 / 0.523      0.272 / 0.318      +155 ps          fails
-scan in            hold        2.366 / 2.368      1.120 / 1.102      -142 ps          fails
-scan out (shift)   c2q max     4.647 / 4.632      2.001 / 1.999      -42 ps           passes
-scan out (shift)   c2q min     2.127 / 2.084      0.863 / 0.879      -43 ps           passes
+lanes              setup       0.045 / 0.051      -0.037 / -0.035    +17 ps           fails
+lanes              hold        0.457 / 0.442      0.234 / 0.230      -17 ps           fails
+link reference     setup       0.142 / 0.128      -0.089 / -0.081    -13 ps           fails
+link reference     hold        1.308 / 1.338      0.644 / 0.641      +30 ps           passes
+residual in        setup       -0.527 / -0.501    -0.346 / -0.341    +27 ps           fails
+residual in        hold        1.190 / 1.169      0.591 / 0.585      -27 ps           fails
+cancellation out   c2q max     3.797 / 3.781      1.579 / 1.581      +44 ps           passes
+cancellation out   c2q min     2.553 / 2.587      1.140 / 1.163      +34 ps           passes
+DAC path           c2q max     5.616 / 5.580      2.255 / 2.251      -36 ps           passes
+DAC path           c2q min     2.929 / 2.891      1.310 / 1.303      -38 ps           passes
+analog canceller   c2q max     4.450 / 4.489      1.740 / 1.766      +40 ps           passes
+analog canceller   c2q min     3.164 / 3.140      1.319 / 1.318      +27 ps           passes
+ring               setup       0.469 / 0.482      0.060 / 0.064      +13 ps           fails
+ring               hold        0.038 / 0.023      0.094 / 0.089      -17 ps           fails
+ring               c2q max     2.606 / 2.603      0.996 / 0.999      +66 ps           fails
+ring               c2q min     1.735 / 1.776      0.735 / 0.742      +55 ps           fails
+scan               setup       0.435 / 0.446      0.066 / 0.069      +28 ps           fails
+scan               hold        1.170 / 1.138      0.622 / 0.616      -32 ps           fails
+scan (shift)       c2q max     4.452 / 4.440      1.779 / 1.782      -21 ps           passes
+scan (shift)       c2q min     1.980 / 1.974      0.853 / 0.856      -23 ps           passes
 =================  ==========  =================  =================  ===============  =======
 
-The worst disagreement is at ``scan_in[12]``, slow corner: the model gives a setup time of 0.523 ns where the block has
-0.368 ns. Every group that fails has inputs whose first cell, or whose clock's first buffer, sits far from the pin:
-``scan_in[12]`` runs 1.2 mm to its flip-flop (482 fF), and ``ring_clk`` and ``lane_clk1`` reach buffers 1.2 mm and 0.5
-mm away. On such a wire the slew of the outside driver changes the delay inside, which single setup and hold values
-cannot follow, and the driver's delay into the lumped pin capacitance differs from its delay into the real wire. Outputs
-have long wires too (up to 490 fF on ``dac_q``), but their clock-to-output tables follow the load and agree within 3%.
-The fix is a buffer beside every input pin and a clock buffer beside every clock pin in the layout. Until it is made,
-the failing groups of the run-4 models are not to be relied on, and the chip times those ports flat with the netlist and
-SPEF.
+The model check fails on 26 of its 76 rows. The worst disagreement is at ``scan_in[3]``, slow corner: the block has a
+setup time of -0.374 ns and the model -0.346 ns, 28 ps or 7.5% apart. The largest in absolute terms is the
+clock-to-output time of ``ring_out_frame`` at the slow corner, 66 ps (3.7%), while the other ring outputs agree within
+6 ps. Against run 6, whose inputs reached their first cells over long wires, the input disagreements have fallen from
+up to 63 ps to at most 32 ps, and every input group now agrees at the fast corner (within 7 ps).
+
+The input groups that fail (lanes, link reference, residual in, ring and scan) fail at the slow corner only. There 92
+of the 128 data inputs lie 10 to 32 ps from the block, just over the 10 ps floor or 3% of their figure. Within a group
+every bit is off by nearly the same amount, and setup and hold are off by the same amount in opposite directions (lane
+2: -15 ps setup and +16 ps hold on all 20 bits). Such an offset points to the clock side of the model, the insertion
+delay of the clock pin as the model carries it at the slow corner, and not to the data wires, which the port buffers
+have shortened. The cause has not been traced further. Among the outputs only ``ring_out_frame`` fails, and the other
+output groups agree within 2.4%. Until these rows pass, the chip times the ports of the failing groups flat with the
+netlist and SPEF, or adds the table's worst differences (32 ps at the inputs, 66 ps at ``ring_out_frame``) as margin.
