@@ -29,11 +29,13 @@ export ECO_SETUP_DRIVE_CAP    = 150
 export ECO_SETUP_DRIVE_BUFFER = sg13g2_buf_8
 
 # A clock net with register pins over ECO_CLOCK_SLEW (ns) at the slow
-# corner gets ECO_CLOCK_BUFFER beside its driver. The slow corner's clock
+# corner, one of them at least ECO_CLOCK_REACH (um) from the driver, gets
+# ECO_CLOCK_BUFFER beside its driver. The slow corner's clock
 # slews are about 1.38 times the typical corner's, where the limit is
 # 150 ps.
 export ECO_CLOCK_SLEW         = 0.18
 export ECO_CLOCK_BUFFER       = sg13g2_buf_8
+export ECO_CLOCK_REACH        = 60
 
 # Hold endpoints left after repair_timing get one delay cell each, up
 # to ECO_HOLD_CELLS, where the setup slack (ns) has room for it.

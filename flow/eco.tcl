@@ -130,8 +130,11 @@ global_route -start_incremental
 # buffer beside its driver, which then drives the whole routed wire. A
 # buffer at the registers instead (run 8's first ECO) left the weak gate
 # on the long wire and added up to 0.4 ns to those registers, and the
-# core and lane_clk1 skews went over their targets. It comes ahead of
-# every timing repair, which then sees the new clock arrivals.
+# core and lane_clk1 skews went over their targets. Nets whose registers
+# all lie within ECO_CLOCK_REACH of the driver get no buffer: in the full
+# lane band run 8's buffers for such nets were legalized 80 to 130 um
+# away and made lane 1's registers 0.3 ns late. It comes ahead of every
+# timing repair, which then sees the new clock arrivals.
 set slow_clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
     if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
@@ -145,6 +148,13 @@ dict for {name pins} $slow_clock_nets {
     set net [get_nets $name]
     set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+    set reach 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$reach < $::env(ECO_CLOCK_REACH) * $::dbu} continue
     if {[string match {*buf_16} [get_property [get_cells -of_objects $driver] ref_name]]} {
         set sum_x 0
         set sum_y 0
@@ -157,7 +167,8 @@ dict for {name pins} $slow_clock_nets {
         set y [expr {$sum_y / [llength $pins]}]
         set target [list -load_pins $pins]
     } else {
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        set x $driver_x
+        set y $driver_y
         set target [list -net $net]
     }
     insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) {*}$target -buffer_name eco_clock_ -net_name eco_clock_net_ \
