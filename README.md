@@ -11,11 +11,11 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Routed layout of run 6: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
+![Routed layout of run 8: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
 
-The picture is run 6's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
-placement and core clock tree). The block is **not signed off**: the open items, each with its figure,
-are in `signoff/pending` and `runs/runs.rst`.
+The picture is run 8's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
+placement and core clock tree). The block is **not signed off**: the open items, each with its figure, are in
+`signoff/pending` and `runs/runs.rst`.
 
 ## Status
 
@@ -24,42 +24,65 @@ core reset synchronizer's first stage now feeds one second stage, whose twelve r
 crossings check; commit 3b7133c), so the core reset ends three core cycles after release. The outline is fixed in the
 flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section 7.1).
 
-Run 6 (`runs/runs.rst`, section 7) is the current run. It removes the causes of run 4's 5 ns loss from placement to
-routing (logic in the SRAMs' shadows and a dead-end column beside the delay lines, whose nets ran round the macros, and
-wire values that gave Metal5 half its capacitance), splits every clock gate into local copies so that the core tree
-needs no latency-balancing chain, and repairs at global route again, and its ECO stage repairs the routed database.
-On run 6's final database the sign-off command passed every check that was run except three: setup misses by 0.430 ns
-on 31 endpoints, 41 clock pins exceed 150 ps of slew at the typical corner, and 3 slew and 1 capacitance misses and 23
-ports without a pin buffer remain. Hold, the layout checks, DRC, LVS, power, IR drop, gate simulation, equivalence, the
-RTL match, structure, crossings and the rebuilt views passed, and so did every project check. The whole run with
-`--record`, and the levels, goals and faults checks, were not made. The figures are in the table below, with the
-run that made each.
+Run 8 (`runs/runs.rst`, section 9) is the current run. It is run 6's floorplan with a buffer beside every pin, repair
+inside the incremental global route, and an ECO stage that buffers slow clock nets and heavy nets on failing paths
+before its timing repair (flow commit 66e7515, RTL commit 3b7133c). The whole sign-off command on its final database
+(`signoff run signoff/sobralia.toml -D flow=build/flow7b --record`) passed 26 checks, DRC, LVS, gate simulation,
+equivalence, power, IR drop and the goals among them, and left four: setup misses by 0.701 ns on 52 of 29,365
+endpoints, two SRAM data inputs exceed their slew limit, the rtl check fails to match 408 registers (a fault of the
+command, with equivalence to the synthesized netlist standing in), and the stale clocks row of `signoff/pending`
+(removed since). Of the project checks, the clock report fails on lane_clk1's skew (0.560 ns against 0.5 ns), and
+the other five pass. An ECO variant tried on run 8's routed database after that run (commit 61b1baa) meets every
+clock target and reaches -0.621 ns, but has not been through the whole sign-off run.
 
 ## Targets and measured results
 
-The table gives each target of the Sobralia-SIC requirements against the latest measurement, with the run or commit that
-made it (runs are described in `runs/runs.rst`).
+The table gives each target of the Sobralia-SIC requirements against run 8's final database, from the whole sign-off
+run above or from `make checks` on the same database, unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | +0.001 ns, TNS 0 | run 6, commit 74171a4 |
-| Setup at the slow corner, global route (func) | aim about -0.1 ns | -1.504 ns, TNS -227 ns | run 6, commit 74171a4 |
-| Setup at the slow corner, routed (func and shift) | >= 0 | -0.430 ns on 31 endpoints, TNS -6.6 ns (before the ECO stage -1.040 ns on 114) | run 6 after the ECO stage, sign-off `slack` |
-| Hold at slow and fast corners, routed | >= 0 | +0.051 ns (fast), +0.165 ns (slow), both modes | run 6 after the ECO stage, sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.284 ns, 0.495 ns over every sink, SRAM clock pins within -0.136 to +0.065 ns of the mean (fast 1.150 ns, 0.300 ns) | run 6 after the ECO stage, `make clock-report` |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.167 ns, 0.359 ns (fast 0.579 ns, 0.214 ns) | run 6 after the ECO stage, `make clock-report` |
-| Clock-pin slew at the typical corner | 150 ps | 219 ps on 41 of 12,761 pins | run 6 after the ECO stage, sign-off `clocks` |
-| Slew, capacitance, fanout | none over | 3 slew (SRAM data inputs), 1 capacitance (an SRAM output), 23 ports without a buffer | run 6 after the ECO stage, sign-off `electrical` |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.19 ns, 0.56 ns (slow); 0.07 ns, 0.23 ns (fast) | run 6 after the ECO stage, `make gray-report` |
+| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | -0.060 ns, TNS -0.2 ns | run 8, flow report |
+| Setup at the slow corner, global route (func) | aim about -0.1 ns | -0.985 ns after repair, -1.404 ns after antenna repair | run 8, flow report |
+| Setup at the slow corner, routed (func and shift) | >= 0 | -0.701 ns on 52 endpoints, TNS -6.75 ns (before the ECO stage -0.832 ns on 93) | run 8, sign-off `slack` |
+| Hold at slow and fast corners, routed | >= 0 | +0.010 ns (fast), both modes, every corner met | run 8, sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.320 ns, 0.550 ns over every sink, SRAM clock pins 0.111 ns ahead to 0.048 ns behind the mean (fast 1.194 ns, 0.352 ns) | run 8, `make clock-report` |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.233 ns; skew 0.560 ns on lane_clk1 (missed), at most 0.457 ns on the others | run 8, `make clock-report` |
+| Clock-pin slew at the typical corner | 150 ps | every register clock pin within it (126 ps at worst in the flow's report) | run 8, sign-off `clocks` |
+| Slew, capacitance, fanout | none over | 2 slew misses on SRAM data inputs (0.812 ns against 0.595 ns); every port has a buffer | run 8, sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.21 ns, 0.59 ns (slow); both corners pass | run 8, `make gray-report` |
 | Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, commit 3b7133c, `make restart-report` |
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, commit 3b7133c |
 | Hop span | 880 cycles | 863 cycles | bench `+test=workload`, commit 3b7133c |
-| Static IR drop per rail | 3% | 0.156% (1.87 mV) on VDD, 0.136% on VSS; power 164.3 mW in the workload run (clock 75.5 mW) | run 6 routed, sign-off `ir`, `power` on variant base |
+| Static IR drop per rail | 3% | 0.18% (2.21 mV) on VDD, 2.14 mV on VSS; power 167.0 mW in the workload run | run 8, sign-off `ir`, `power` |
+| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 62.2% of the core placed | run 8, sign-off `goals`, `make utilization` |
 | Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but the
 recursion would be 3,418 cycles (unit-bench estimate), over the limit, so FIT_MACS = 2 is used. The
 customer's cell estimate is exceeded by the arithmetic that the specification fixes, on a kit without adder cells.
+
+## Release 1.0
+
+Release 1.0 is the block as run 8 built it: RTL of commit 3b7133c, flow and ECO scripts of commit 66e7515, and the
+hand-off views that `make views` builds from that run's final database (GDS 125.2 MB, netlists 19.8 MB and 14.7 MB,
+SPEF 116.4 MB with max and min copies, LEF 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and Liberty
+models are that database's, and sign-off's `rebuilt` check passes on them. The integration notes (doc/integration.rst)
+give the pins, clocks, resets, scan, supply and the views' limits with run 8's figures.
+
+It is released **not signed off**. `signoff run signoff/sobralia.toml --release` requires that nothing be open, and
+these items are open, each with its figure and cause in `signoff/pending`:
+
+- setup: -0.701 ns at the slow corner on 52 endpoints (fitter operand-select decode, engine butterflies);
+- electrical: 2 slew misses on SRAM data inputs;
+- rtl: a fault of the sign-off command's register matching on run 8 (equivalence to the synthesized netlist stands in);
+- lane_clk1 skew: 0.560 ns against 0.5 ns (project clock report);
+- timing models: 26 of 76 rows differ from the block by more than 3% or 10 ps (inputs at the slow corner, ring output).
+
+Known limitations: the timing models of the failing rows must not be relied on at those ports, which the chip should
+time flat with the netlist and SPEF; `make signoff` from a clean checkout has not been run on this release (its stages
+were run one by one, in a work folder of their own); the SPEF corners are the kit's nominal extraction scaled by 1.12
+and 0.88.
 
 ## Layout of the tree
 
