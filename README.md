@@ -70,8 +70,10 @@ SPEF 116.4 MB with max and min copies, LEF 56 kB, four Liberty models of 248 to 
 models are that database's, and sign-off's `rebuilt` check passes on them. The integration notes (doc/integration.rst)
 give the pins, clocks, resets, scan, supply and the views' limits with run 8's figures.
 
-It is released **not signed off**. `signoff run signoff/sobralia.toml --release` requires that nothing be open, and
-these items are open, each with its figure and cause in `signoff/pending`:
+It is released **not signed off**. `signoff run signoff/sobralia.toml -D flow=build/flow7b --release` on run 8's
+final database ended SIGNOFF FAIL: 28 checks passed (clocks and record among them, every figure within 2% of
+`runs/signoff.csv`), and rtl, slack and electrical failed, since the release bars allow nothing open. These items are
+open, each with its figure and cause in `signoff/pending`:
 
 - setup: -0.701 ns at the slow corner on 52 endpoints (fitter operand-select decode, engine butterflies);
 - electrical: 2 slew misses on SRAM data inputs;
