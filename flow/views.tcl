@@ -140,18 +140,18 @@ if {$step eq "model"} {
     set rc [dict get {slow max fast min typ ""} $corner]
     read_spef $views/sobralia[expr {$rc eq "" ? "" : "_$rc"}].spef
 
-    # The constraints' driving cells would add their delay to every
-    # arc of the model, the clock ports' included, so they are left
-    # out here; the chip's own drivers come in at the top.
+    # write_timing_model keeps the constraints' output loads in the
+    # clock-to-output times, and the load axis of each arc would add
+    # the chip's load on top, so set_load is left out.
     set file [open $::env(VIEWS_SDC)]
     set text [read $file]
     close $file
-    set file [open $objects/model_$mode.sdc w]
-    puts $file [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
+    set file [open $objects/model_${mode}_$corner.sdc w]
+    puts $file [regsub -all -line {^\s*set_load\s.*$} $text {}]
     close $file
 
     set ::clock_tree_built 1
-    read_sdc $objects/model_$mode.sdc
+    read_sdc $objects/model_${mode}_$corner.sdc
     set_propagated_clock [all_clocks]
 
     # Every driver with a load has parasitics; dummy clock loads and
@@ -170,14 +170,107 @@ if {$step eq "model"} {
     }
     if {$bare} { error "$bare loads without parasitics" }
 
+    # The arcs are timed with the sg13g2_buf_4 of the constraints on
+    # every input, clocks included, so that each slew inside the block
+    # is the one it was signed off with.
     set name sobralia_${mode}_$corner
     write_timing_model -scene $corner -library_name $name -cell_name sobralia $objects/$name.lib
 
+    # Driver delay at each input
+    # The chip times its driver into the pin capacitance as one lumped
+    # load and adds that delay to the model's arcs. The same delay is
+    # found here with the lumped_cap calculator and taken out below.
+    # It is not the delay into the extracted wires, which is larger on
+    # a long input net such as lane_sysref's.
+    set_delay_calculator lumped_cap
+    sta::with_output_to_variable ignored { report_worst_slack -max }
+    set drive {}
+    foreach port [get_ports * -filter "direction==input"] {
+        set port_name [get_full_name $port]
+        set net [[$block findBTerm $port_name] getNet]
+        if {$net eq "NULL"} continue
+        set load ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                break
+            }
+        }
+        if {$load eq "" || $load eq "NULL"} continue
+        foreach edge {rise fall} {
+            set from [get_property [sta::get_port_pin $port] arrival_max_$edge]
+            set to   [get_property $load arrival_max_$edge]
+            if {[string is double -strict $from] && [string is double -strict $to] && abs($to) < 1e6} {
+                dict set drive $port_name $edge [expr {$to - $from}]
+            }
+        }
+    }
+
+    proc drive_delay {pin edge} {
+        global drive
+        if {![dict exists $drive $pin $edge]} { error "no driver delay at $pin ($edge)" }
+        return [dict get $drive $pin $edge]
+    }
+
+    # Arcs referred to the pins
     set file [open $objects/$name.lib]
-    set text [read $file]
+    set lines [split [string trimright [read $file] \n] \n]
     close $file
+
+    # write_timing_model lists the arcs of a pin that has several
+    # clocks in no fixed order, so each pin's timing groups are sorted
+    # by clock and type to keep a rebuilt model equal to the committed one.
+    set pin     ""
+    set related ""
+    set type    ""
+    set table   ""
+    set moved   0
+    set kept    {}
+    set groups  {}
+    set group   {}
+    set depth   0
+    foreach line $lines {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type    ""
+            set group   {}
+            set depth   0
+        }
+        regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+        regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+        regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table
+        if {[regexp {^(\s*values\(")([^"]*)(".*)$} $line -> head values tail]
+            && $table in {rise_constraint fall_constraint cell_rise cell_fall}} {
+            set edge [expr {$table in {rise_constraint cell_rise} ? "rise" : "fall"}]
+            switch $type {
+                setup_rising        { set shift [expr {[drive_delay $related rise] - [drive_delay $pin $edge]}] }
+                hold_rising         { set shift [expr {[drive_delay $pin $edge] - [drive_delay $related rise]}] }
+                rising_edge         { set shift [expr {-[drive_delay $related rise]}] }
+                min_clock_tree_path -
+                max_clock_tree_path { set shift [expr {-[drive_delay $pin $edge]}] }
+                default             { error "no rule for the $type arc at $pin" }
+            }
+            set values [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }]
+            set line $head[join $values ,]$tail
+            incr moved
+        }
+
+        if {[regexp {^\s*timing\(\)} $line] || $depth > 0} {
+            lappend group $line
+            incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+            if {$depth == 0} { lappend groups [list "$related $type" $group] }
+            continue
+        }
+        foreach entry [lsort -index 0 $groups] { lappend kept {*}[lindex $entry 1] }
+        set groups {}
+        lappend kept $line
+    }
+    if {!$moved} { error "no arcs in $objects/$name.lib" }
+    puts "$name: [dict size $drive] input pins, $moved tables referred to the pins"
+
     set file [open $views/$name.lib w]
     puts $file "/* $name.lib: $stamp */"
-    puts -nonewline $file $text
+    puts $file [join $kept \n]
     close $file
 }
