@@ -28,6 +28,23 @@ export ECO_DRIVE_BUFFER       = sg13g2_buf_4
 export ECO_SETUP_DRIVE_CAP    = 150
 export ECO_SETUP_DRIVE_BUFFER = sg13g2_buf_8
 
+# Logic outputs on failing setup paths with more than ECO_SETUP_DRIVE_SLEW
+# (ns) of slew at the slow corner get one ECO_SETUP_SLEW_BUFFER beside
+# them. Buffers and inverters are left to sizing.
+export ECO_SETUP_DRIVE_SLEW   = 0.35
+export ECO_SETUP_SLEW_BUFFER  = sg13g2_buf_4
+export ECO_DRIVE_ROUNDS       = 4
+
+# Buffers in series on failing setup paths that drive one load and less
+# than ECO_SHORT_BUFFER_CAP (fF) are removed before any repair.
+export ECO_SHORT_BUFFER_CAP   = 10
+
+# ECO buffers go into free sites within ECO_DRIVE_REACH (um) of their
+# pins, or are not added. ECO buffers legalized more than ECO_MAX_MOVE
+# (um) from their place are taken back.
+export ECO_DRIVE_REACH        = 50
+export ECO_MAX_MOVE           = 20
+
 # A clock net with register pins over ECO_CLOCK_SLEW (ns) at the slow
 # corner, one of them at least ECO_CLOCK_REACH (um) from the driver, gets
 # ECO_CLOCK_BUFFER beside its driver. The slow corner's clock

@@ -105,8 +105,11 @@ report_state "routed"
 # Changed nets get placement estimates and every other net keeps its
 # extracted parasitics. With global-route parasitics every change was
 # routed again at once, and hold repair took a minute for each few
-# buffers.
-source $::env(PLATFORM_DIR)/setRC.tcl
+# buffers. The estimates take the layer values fitted to extraction:
+# with the platform's values run 8's ECO read -0.244 ns after its setup
+# repair and -0.621 ns once extracted, and one repaired net (an
+# o21ai_1 output) went from 49 fF to 76 fF.
+source $::env(LAYER_PARASITICS_FILE)
 est::set_parasitics_src placement
 
 set block [ord::get_db_block]
@@ -118,9 +121,55 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Short buffers on failing paths
+# Repair at placement and global route left buffers on critical paths
+# that drive one load over a few um (run 8: four buf_1 in series between
+# two gates of the estimator's squarer, 0.43 ns). Each buf_1 or buf_2 on
+# a failing setup path that drives one load and less than
+# ECO_SHORT_BUFFER_CAP (fF), and is the only load of its input, is
+# removed. A buffer whose input net has other loads stays, because
+# joining the nets raised a driver to ten loads and 2.9 ns of slew. remove_buffers runs before the
+# incremental global route starts, because the router loses track of
+# merged nets inside it (GRT-0013); the merged nets are touched once it
+# has started, so that it routes them again.
+set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(ECO_REPAIR_ITERATIONS) \
+    -endpoint_path_count 1]
+set short_buffers [dict create]
+foreach path $paths {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        if {![regexp {^(rebuffer|place|split)[0-9]+$} [get_full_name $cell]]} continue
+        set net [get_nets -of_objects $pin]
+        if {[$net capacitance [sta::cmd_scene] max] * 1e15 > $::env(ECO_SHORT_BUFFER_CAP)} continue
+        if {[llength [get_pins -of_objects $net -filter "direction==input"]] != 1} continue
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
+        set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+        if {[llength [get_pins -of_objects $input_net -filter "direction==input"]] != 1} continue
+        dict set short_buffers [get_full_name $cell] [list [get_full_name $input_net] [get_full_name $net]]
+    }
+}
+if {[dict size $short_buffers] > 0} {
+    remove_buffers {*}[get_cells [dict keys $short_buffers]]
+}
+utl::info FLW 988 "short buffers on failing paths: [dict size $short_buffers] removed"
+
 source $flow_dir/fastroute.tcl
 remove_fillers
 global_route -start_incremental
+
+foreach {name nets} $short_buffers {
+    foreach net_name $nets {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+report_state "after short buffers"
 
 # Register clock pins over their slew
 # Legalization in the densest rows put some gate copies up to 270 um
@@ -186,11 +235,109 @@ report_state "after design repair"
 # A driver over its limit gets a buffer beside it, which drives the
 # routed wire. A load pin still over its slew limit (the SRAM inputs
 # allow 0.6 ns) then gets a buffer of its own beside the pin.
-proc buffer_at {pin args} {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) {*}$args -buffer_name eco_drive_ -net_name eco_drive_net_ \
-        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+# Free sites near a pin
+# Fillers are out, so the gaps between placed cells, blockages and macros
+# are the free sites. An ECO buffer goes into the nearest gap within
+# ECO_DRIVE_REACH of its pin, or is not added: in the full rows beside the
+# register file the legalizer put run 8's first drive buffers 210 to
+# 250 um from their gates, and the path lost 1 ns.
+proc build_free_rows {} {
+    set block [ord::get_db_block]
+    set ::row_segments [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend ::row_segments [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] \
+            [expr {[$box yMax] - [$box yMin]}]]
+    }
+    set ::row_ys [lsort -integer [dict keys $::row_segments]]
+    set ::row_taken [dict create]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        lappend boxes [$inst getBBox]
+    }
+    foreach blockage [$block getBlockages] {
+        lappend boxes [$blockage getBBox]
+    }
+    foreach box $boxes {
+        set y0 [$box yMin]
+        set y1 [$box yMax]
+        if {[dict exists $::row_segments $y0] && $y1 - $y0 <= [lindex [dict get $::row_segments $y0] 0 3]} {
+            dict lappend ::row_taken $y0 [list [$box xMin] [$box xMax]]
+            continue
+        }
+        foreach y $::row_ys {
+            if {$y >= $y1} break
+            set height [lindex [dict get $::row_segments $y] 0 3]
+            if {$y + $height <= $y0} continue
+            dict lappend ::row_taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
 }
+
+proc free_spot {x y width} {
+    set reach [expr {$::env(ECO_DRIVE_REACH) * $::dbu}]
+    set best ""
+    set best_distance [expr {$reach + 1}]
+    foreach row_y $::row_ys {
+        if {abs($row_y - $y) > $reach} continue
+        set taken [lsort -integer -index 0 [expr {[dict exists $::row_taken $row_y] ? [dict get $::row_taken $row_y] : {}}]]
+        foreach segment [dict get $::row_segments $row_y] {
+            lassign $segment left right site height
+            set start $left
+            foreach interval [concat $taken [list [list $right $right]]] {
+                lassign $interval x0 x1
+                set end [expr {min($x0, $right)}]
+                if {$end - $start >= $width} {
+                    set want [expr {min(max($x - $width / 2, $start), $end - $width)}]
+                    set spot [expr {$left + int(ceil(double($want - $left) / $site)) * $site}]
+                    if {$spot + $width > $end} { incr spot -$site }
+                    if {$spot >= $start} {
+                        set distance [expr {abs($spot + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
+                        if {$distance < $best_distance} {
+                            set best_distance $distance
+                            set best [list $spot $row_y]
+                        }
+                    }
+                }
+                set start [expr {max($start, $x1)}]
+                if {$start >= $right} break
+            }
+        }
+    }
+    if {$best ne ""} {
+        lassign $best spot row_y
+        dict lappend ::row_taken $row_y [list $spot [expr {$spot + $width}]]
+    }
+    return $best
+}
+
+# Inserts master beside pin, on its net (-net) or before given loads
+# (-load_pins); returns 0 where no free site is near enough. A buffer
+# that repairs a slew or capacitance limit (rule 1) goes beside the pin
+# even then, and the legalizer finds its place.
+proc drive_buffer {pin master rule args} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set spot [free_spot $x $y $width]
+    set prefix eco_drive_
+    if {$spot eq "" && $rule} {
+        set spot [list $x $y]
+        set prefix eco_rule_
+    }
+    if {$spot eq ""} {
+        incr ::drive_no_room
+        return 0
+    }
+    lassign $spot spot_x spot_y
+    insert_buffer -buffer_cell $master {*}$args -buffer_name $prefix -net_name ${prefix}net_ \
+        -location [list [expr {double($spot_x) / $::dbu}] [expr {double($spot_y) / $::dbu}]]
+    return 1
+}
+
+build_free_rows
+set ::drive_no_room 0
+
 proc find_pin {name} {
     # Brackets in the instance part are literal; in the pin part they
     # index a bus.
@@ -209,8 +356,7 @@ foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL" || [info exists buffered([$db_net getName])]} continue
     set buffered([$db_net getName]) 1
-    buffer_at $pin -net $net
-    incr drivers
+    incr drivers [drive_buffer $pin $::env(ECO_DRIVE_BUFFER) 1 -net $net]
 }
 # The incremental global route sees none of the routed nets, so a net
 # with pins on two sides of a macro is sent straight across it, through
@@ -254,52 +400,84 @@ proc crosses_macro {net} {
     return 0
 }
 
+# A net across a macro gets a strong buffer beside its driver instead,
+# which drives the whole routed wire (run 8: a buf_2 on 187 fF round
+# res_window gave out_buf's A_DIN[28] 0.81 ns).
 set loads 0
 set crossing 0
 foreach name [violating_pins -max_slew] {
     set pin [find_pin $name]
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
-    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL"} continue
     if {[crosses_macro $db_net]} {
-        incr crossing
+        if {[info exists buffered([$db_net getName])]} continue
+        set buffered([$db_net getName]) 1
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        if {[drive_buffer $driver $::env(ECO_SETUP_DRIVE_BUFFER) 0 -net $net]} {
+            incr crossing
+        } elseif {[get_property [get_cells -of_objects $driver] ref_name] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            # No free site near a buffer driver: it is upsized instead.
+            replace_cell [get_cells -of_objects $driver] $::env(ECO_SETUP_DRIVE_BUFFER)
+            incr crossing
+        } else {
+            incr crossing [drive_buffer $driver $::env(ECO_SETUP_DRIVE_BUFFER) 1 -net $net]
+        }
         continue
     }
-    buffer_at $pin -load_pins $pin
-    incr loads
+    incr loads [drive_buffer $pin $::env(ECO_DRIVE_BUFFER) 1 -load_pins $pin]
 }
-utl::info FLW 976 "routed nets over their limits: $drivers drivers and $loads load pins buffered, $crossing load pins left on nets across macros"
+utl::info FLW 976 "routed nets over their limits: $drivers drivers and $loads load pins buffered, $crossing nets across macros buffered at their drivers"
 
 # Heavy nets on failing paths
 # A routed net that runs round a macro can carry a few hundred fF behind
 # a small driver within its limits (run 6: a butterfly flop driving
 # 336 fF with 0.95 ns of clock-to-output). Each output on a failing
 # setup path that drives more than ECO_SETUP_DRIVE_CAP gets one buffer
-# beside it, which then drives the routed wire. The pins are collected
-# first, because a path does not outlive a netlist change.
-set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(ECO_REPAIR_ITERATIONS) \
-    -endpoint_path_count 1]
-set heavy_pins {}
-foreach path $paths {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-        set net [get_nets -of_objects $pin]
-        set db_net [sta::sta_to_db_net $net]
-        if {[$db_net getSigType] ne "SIGNAL" || [info exists buffered([$db_net getName])]} continue
-        set buffered([$db_net getName]) 1
-        if {[$net capacitance [sta::cmd_scene] max] * 1e15 <= $::env(ECO_SETUP_DRIVE_CAP)} continue
-        if {[string match {*buf_8} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        if {[string match {*buf_16} [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        lappend heavy_pins $pin
+# beside it, which then drives the routed wire. So does a logic gate
+# whose output slew is over ECO_SETUP_DRIVE_SLEW: the kit has one size
+# of a22oi, o21ai and mux2_1 alone, so sizing cannot help them (run 8's
+# worst path: an o21ai_1 on 76 fF at 1.16 ns of slew). The pins are
+# collected first, because a path does not outlive a netlist change.
+#
+# A buffer moves the worst path of an endpoint to another branch, which
+# can carry its own heavy net (run 8: one flop of bf2i_3 after another,
+# each on 270 to 330 fF), so the search repeats for up to
+# ECO_DRIVE_ROUNDS rounds while it finds new pins.
+for {set round 1} {$round <= $::env(ECO_DRIVE_ROUNDS)} {incr round} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count $::env(ECO_REPAIR_ITERATIONS) \
+        -endpoint_path_count 1]
+    set heavy_pins {}
+    set slow_pins {}
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+            set net [get_nets -of_objects $pin]
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getSigType] ne "SIGNAL" || [info exists buffered([$db_net getName])]} continue
+            set buffered([$db_net getName]) 1
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+            if {$load > $::env(ECO_SETUP_DRIVE_CAP)} {
+                if {[string match {*buf_8} $master] || [string match {*buf_16} $master]} continue
+                lappend heavy_pins $pin $::env(ECO_SETUP_DRIVE_BUFFER)
+            } elseif {[get_property $pin slew_max] > $::env(ECO_SETUP_DRIVE_SLEW)} {
+                if {[string match {*_buf_*} $master] || [string match {*_inv_*} $master]} continue
+                lappend slow_pins $pin $::env(ECO_SETUP_SLEW_BUFFER)
+            }
+        }
     }
+    foreach {pin buffer} [concat $heavy_pins $slow_pins] {
+        drive_buffer $pin $buffer 0 -net [get_nets -of_objects $pin]
+    }
+    utl::info FLW 990 [format "drive round %d: %d outputs over %s fF and %d logic outputs over %s ns of slew, %d without a free site near" \
+        $round [expr {[llength $heavy_pins] / 2}] $::env(ECO_SETUP_DRIVE_CAP) [expr {[llength $slow_pins] / 2}] \
+        $::env(ECO_SETUP_DRIVE_SLEW) $::drive_no_room]
+    if {[llength $heavy_pins] + [llength $slow_pins] == 0} break
 }
-foreach pin $heavy_pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(ECO_SETUP_DRIVE_BUFFER) -net [get_nets -of_objects $pin] -buffer_name eco_drive_ \
-        -net_name eco_drive_net_ -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-}
-utl::info FLW 990 "outputs on failing paths over $::env(ECO_SETUP_DRIVE_CAP) fF: [llength $heavy_pins] buffered"
 report_state "after drive buffers"
 step_done "design repair"
 
@@ -351,20 +529,74 @@ step_done "hold repair"
 
 # Unchanged cells are locked while the new ones are legalized, so only
 # new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_changed {} {
+    set block [ord::get_db_block]
+    set locked {}
+    set targets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::masters_before $name] && [dict get $::masters_before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        } elseif {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+            dict set targets $name [$inst getLocation]
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $targets
+}
+
+# A buffer whose nearest free sites are far from its driver drives a
+# long wire from the weak gate instead of taking it over (run 8's first
+# trial of drive buffers: buffers legalized 210 to 250 um from gates in
+# the full rows beside the register file, and -1.77 ns once extracted).
+# ECO buffers that moved more than ECO_MAX_MOVE (um) are taken back,
+# and their nets joined again. Upsized cells stay where they land: in
+# the full rows beside the register file, taking them back cost the
+# fitter's operand select 0.1 ns.
+proc unbuffer {inst} {
+    set block [ord::get_db_block]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[string match eco_*_net_* [$output_net getName]]} {
+        set kept $input_net
+        set dropped $output_net
+    } else {
+        set kept $output_net
+        set dropped $input_net
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm [$dropped getITerms] {
+        $iterm disconnect
+        $iterm connect $kept
+    }
+    odb::dbNet_destroy $dropped
+}
+
+set targets [legalize_changed]
+set far_buffers 0
+dict for {name target} $targets {
+    set inst [$block findInst $name]
+    lassign $target x y
+    lassign [$inst getLocation] new_x new_y
+    if {abs($new_x - $x) + abs($new_y - $y) <= $::env(ECO_MAX_MOVE) * $::dbu} continue
+    if {[regexp {^eco_drive_[0-9]+$} $name]} {
+        unbuffer $inst
+        incr far_buffers
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+utl::info FLW 987 "legalized over $::env(ECO_MAX_MOVE) um away: $far_buffers buffers removed"
+if {$far_buffers > 0} {
+    legalize_changed
 }
 check_placement -verbose
+report_state "after placement"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    > $::env(REPORTS_DIR)/eco_setup_placed.rpt
 step_done "placement"
 
 # ================================================================
