@@ -15,10 +15,11 @@ to the receive front end and the tap words to the analog canceller. Ports, regis
 Sobralia-SIC Interface Specification, and the floorplan and clocking in the Sobralia-SIC Plan. These notes give what the
 chip team needs at the boundary.
 
-The figures below come from run 8's final database, the routed block after its ECO stage (flow commit 66e7515, RTL
-commit 3b7133c), unless a section names another run. Run 8 is not signed off. Inside the block it misses setup by
-0.701 ns on 52 endpoints at the slow corner, and the skew of ``lane_clk1`` is 0.560 ns at the slow corner against its
-0.5 ns target (section 3). The figures will be replaced by those of the signed-off run.
+The figures below come from run 9's final database, the routed block after its ECO stage, built by ``make signoff``
+in a clean checkout (flow commit 0c826f4 with the ECO stage of commit 5432cf4, RTL commit 3b7133c), unless a section
+names another run. The port slacks of section 2 are run 8's, whose port paths run 9 shares up to its ECO stage. Run 9
+is not signed off. Inside the block it misses setup by 0.520 ns on 50 endpoints at the slow corner, and one internal
+net exceeds its slew limit. The figures will be replaced by those of the signed-off run.
 
 2 Pins
 ======
@@ -126,129 +127,33 @@ Clock               Functional  Shift    Setup
 ==================  ==========  =======  ===========
 
 The insertion delay of each clock is the arrival of its rising edge at the registers and SRAM clock pins, measured from
-the clock pin without derates. The figures of run 8's final database are given below, at the slow and fast corners
-with the nominal extraction. The targets are 2.7 ns insertion and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns
-for the lane clocks. Every clock meets them except ``lane_clk1``, whose skew at the slow corner is 0.560 ns.
+the clock pin without derates. The figures of run 9's final database are given below, at the slow and fast corners
+with the nominal extraction (``runs/run9_clocks.txt``). The targets are 2.7 ns insertion and 0.6 ns skew for
+``core_clk``, and 2.7 ns and 0.5 ns for the lane clocks. Every clock meets them.
 
 ==============  =======================  ==========  =======================  ==========
 Clock           Slow: min / mean / max   Slow skew   Fast: min / mean / max   Fast skew
 ==============  =======================  ==========  =======================  ==========
-``core_clk``    1.771 / 1.929 / 2.320    0.550       0.842 / 0.929 / 1.194    0.352
-``lane_clk0``   0.706 / 0.864 / 1.164    0.457       0.323 / 0.428 / 0.586    0.263
-``lane_clk1``   0.672 / 0.812 / 1.233    0.560       0.303 / 0.396 / 0.592    0.290
-``lane_clk2``   0.675 / 0.803 / 1.051    0.376       0.314 / 0.382 / 0.479    0.165
+``core_clk``    1.771 / 1.928 / 2.344    0.573       0.842 / 0.928 / 1.194    0.351
+``lane_clk0``   0.706 / 0.863 / 1.164    0.457       0.323 / 0.428 / 0.586    0.263
+``lane_clk1``   0.672 / 0.807 / 0.935    0.263       0.303 / 0.393 / 0.474    0.171
+``lane_clk2``   0.675 / 0.802 / 0.896    0.221       0.314 / 0.382 / 0.442    0.128
 ``lane_clk3``   0.753 / 0.854 / 1.086    0.333       0.369 / 0.422 / 0.520    0.152
-``ring_clk``    0.682 / 0.782 / 0.852    0.169       0.356 / 0.397 / 0.430    0.074
+``ring_clk``    0.682 / 0.782 / 0.851    0.169       0.356 / 0.397 / 0.430    0.074
 ==============  =======================  ==========  =======================  ==========
 
-The latest ``lane_clk1`` registers are in the lane's elastic buffer storage (1.233 ns). The flow's own clock reports
-give ``lane_clk1`` a latest arrival of 0.963 ns and a skew of 0.269 ns before the ECO stage, and 1.274 ns and 0.580 ns
-after it, so the excess comes from the ECO stage, which added clock buffers and took the non-default rules off 48 clock
-nets. The lane 1 slacks of section 2 are timed with this tree.
+The skew of ``core_clk`` at the slow corner, 0.573 ns, leaves 27 ps of the 0.6 ns target. Run 8's ECO stage had put
+clock buffers 80 to 130 um from three gates of lane 1's storage and raised ``lane_clk1``'s skew to 0.560 ns; the ECO
+stage of run 9 leaves clock nets whose registers lie within 60 um of their driver.
 
-The nine SRAMs hang on the register tree. Their clock pins arrive between 0.111 ns ahead of (``spectra``) and 0.048 ns
-after (``fft_dl0``) the mean register arrival at the slow corner, and between 0.055 ns ahead and 0.069 ns after at the
+The nine SRAMs hang on the register tree. Their clock pins arrive between 0.109 ns ahead of (``spectra``) and 0.049 ns
+after (``fft_dl0``) the mean register arrival at the slow corner, and between 0.054 ns ahead and 0.070 ns after at the
 fast corner.
 
-4 Resets
-========
-
-Each domain has its own asynchronous, active-low reset, which must be held for the minimum length below with every clock
-running. The release is synchronized inside the block. Resets may be asserted alone or together at any time.
-
-================  ========  =============================  ===================================================
-Reset             Minimum   Reset ends after the release   Effect
-================  ========  =============================  ===================================================
-``core_rst_n``    500 ns    three ``core_clk`` cycles      clears the core. The block then clears weights, spectra
-                                                           and taps in 256 cycles, and the link waits for
-                                                           ``lane_sysref`` and a new ILAS on every lane.
-``laneN_rst_n``   150 ns    two ``lane_clkN`` cycles       returns lane N to comma search, stops the link and
-                                                           mutes the DAC path and the reference until a new
-                                                           release.
-``ring_rst_n``    300 ns    two ``ring_clk`` cycles        loses a ring packet in progress. The registers keep
-                                                           their values.
-================  ========  =============================  ===================================================
-
-No port accepts a transfer while the logic behind it is in reset. The first access after a reset has ended is accepted,
-for example a residual sample in the fourth ``core_clk`` cycle after ``core_rst_n`` rises. The third cycle is the
-register stage that copies the core reset to the regions of the block (Interface Specification, section 7).
-
-The usual order after power-up is as follows.
-
-1. Hold every reset for its minimum length with every clock running, then release them.
-2. Send ``lane_sysref`` to the block and to the transmitter.
-3. Write RELEASE, CANC_OFFSET, LOOP, the other loop settings and P, then COMMIT.
-4. Set CONTROL.link_enable, let the transmitter send CGS and ILAS, and wait for STATUS.link_running.
-5. Set CONTROL.canc_enable and CONTROL.adapt_enable.
-
-5 Link Phase Reference
-======================
-
-``lane_sysref`` is a one-cycle pulse in the ``core_clk`` domain, with the 3.6 ns input budget of the residual inputs. A
-pulse sets the block's multiframe counter (0 to 109, one multiframe of 110 cycles) so that it reads 0 in the next cycle.
-The baseband's transmitter must take its multiframe phase from the same signal, because the fixed link latency rests on
-both ends sharing it. A pulse that agrees with the running count changes nothing, so a periodic ``lane_sysref`` at a
-multiple of 110 cycles is allowed. A pulse that moves the phase also restarts the hop's multiframe index.
-
-After every core reset a pulse must be sent before the link is enabled. The four elastic buffers are then released
-together at the RELEASE phase of the counter, once every lane is active and has buffered a word. A lane that is not
-ready at the first RELEASE phase after the first lane became active sets STATUS.late_lane, and the link waits for a new
-ILAS. The latency from the transmitter to the DAC path then varies by less than one core cycle (restart report of run
-8, RTL simulation of commit 3b7133c: 83 cycles in each of 20 restarts, spread 0).
-
-6 Firmware Settings
-===================
-
-Firmware reaches the registers over the ring (Interface Specification, section 8). The settings below have rules that
-the block cannot check.
-
-===============  ====================================================================================================
-Register         Rule
-===============  ====================================================================================================
-RELEASE          The multiframe phase (0 to 109) at which the four elastic buffers are released. It must come after the
-                 first ILAS word of the latest lane is visible to the core, about three cycles after that word is
-                 written, and no later than 12 words (82 cycles) after the first word of the earliest lane, so that four
-                 of the 16 words stay free. With lanes four words (28 cycles) apart the window is still about 50 cycles
-                 wide, and RELEASE goes in its middle. The arrival phases follow from the transmitter's latency after
-                 ``lane_sysref`` and the board's lane delays. STATUS.late_lane set means RELEASE is too early.
-LOOP.D           The hop offset from a loop's reference hop to its residual hop, chosen together with CANC_OFFSET by the
-                 rule below.
-CANC_OFFSET      The hop cycle (400 to 879) at which an output block starts. A reference sample's cancellation sample
-                 leaves 1,760 + CANC_OFFSET cycles after its ``dac_valid``, plus an offset of less than one sample
-                 period that RELEASE sets. The receive front end must delay its samples by the same amount.
-COMMIT           Written after all loop settings (LOOP, MU, SXX_FLOOR, ENERGY_MIN, DELTA, THETA0 to THETA3 and P). The
-                 next loop start takes the committed set and clears COMMIT[0]. A setting must not be written while
-                 COMMIT[0] reads 1, because that write is not part of the committed set. The first COMMIT after a core
-                 reset is needed before any loop runs.
-P                P = (A\ :sup:`H` A + delta I)\ :sup:`-1` for the THETA and DELTA of the same commit, with the steering
-                 values of the Interface Specification, section 5.3, at unit magnitude over all 256 bins, so the
-                 diagonal of A\ :sup:`H` A is 256. Entry (r, c) is at 0x10 + 4r + c, real part in [31:16] and imaginary
-                 part in [15:0], both Q18. No entry exceeds 1/delta in magnitude, and Q18 in 16 bits holds less than
-                 0.125, so DELTA above 8.0 (0x0801 or more) keeps every entry representable.
-===============  ====================================================================================================
-
-The residual window of a loop must hold the residuals of the newest half of its reference window. The residual made from
-the last reference sample written before frame 1 of hop h must therefore be accepted just before the snapshot of frame 2
-in hop h + D, at hop cycle 384 + s1 (s1 is 43 or 44, fixed by RELEASE). With Lr the receive path's latency from a
-``canc_valid`` to the ``res_valid`` of the residual made with that sample, this gives CANC_OFFSET + Lr = 880
-(D - 2) + 384 + s1 to within about one sample period, so D = 1 never matches. At D = 2 this matches a receive latency Lr
-of up to about 28 cycles. Because CANC_OFFSET covers only 480 of the 880 cycles of a hop, latencies between about 28 and
-428 cycles cannot be matched, and the receive front end must then add delay to reach 429 to 908 cycles with D = 3. The
-workload runs of the testbench check the setting at both ends of the receive-latency range.
-
-THETA\ :sub:`t` is the delay of tap t in units of 12.5 ns, since one step is 1/1024 turn per bin of 78.125 kHz. A change
-of THETA makes the next loop start with a fold and a correction, and a change of P or DELTA with a correction, so new
-settings take effect over a few hops.
-
-7 Supply
-========
-
-The supply pins VDD and VSS are 28 vertical TopMetal1 straps each, 4.0 um wide and the full height of the block. VSS
-straps start at x = 28.08 um and VDD straps at x = 40.08 um, both at a pitch of 75.6 um. The block has no other
 TopMetal1 shape and leaves TopMetal2 free, so the chip's TopMetal2 grid should connect to every strap wherever it
 crosses one.
 
-The static IR drop of run 8 is 0.18% (2.21 mV) on the worse rail (VDD) and 2.14 mV on VSS, at 167.0 mW, the power of
+The static IR drop of run 9 is 0.18% (2.21 mV) on the worse rail (VDD) and 2.14 mV on VSS, at 167.0 mW, the power of
 the testbench's workload run at the typical corner. This figure is an estimate in one respect: the analysis holds every
 TopMetal1 strap at the supply along its whole length. The drop of the chip's own grid down to the straps adds to it, and
 the two together must stay within the specification's 3% limit.
@@ -277,18 +182,18 @@ Chains     Clock           Length (flip-flops)
 
 ``make views`` builds the views below from the final database into the flow's work folder (``views``). The LEF and the
 four Liberty models are also committed in ``views/`` at the top of the project, and sign-off compares them with the ones
-just built. Sizes are those of run 8.
+just built. Sizes are those of run 9.
 
 =======================  ========  ====================================================================================
 View                     Size      Content, and what it leaves out
 =======================  ========  ====================================================================================
-``sobralia.gds``         125.2 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
+``sobralia.gds``         125.1 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
                                    has no metal density fill and no seal ring.
 ``sobralia.v``           19.8 MB   Gate-level netlist of every instance, fill cells (``sg13g2_fill_1``,
                                    ``sg13g2_fill_2``) and antenna diodes (``sg13g2_antennanp``) included. It has no
                                    supply connections.
-``sobralia_logic.v``     14.7 MB   The same netlist without those physical-only cells (147,160 fill cells and 257
-                                   diodes in run 8). The kit has no tap or end cells, and the flow places no decap.
+``sobralia_logic.v``     14.7 MB   The same netlist without those physical-only cells (147,282 fill cells and 246
+                                   diodes in run 9). The kit has no tap or end cells, and the flow places no decap.
 ``sobralia.lef``         56 kB     Outline, signal pins on their edges and layers, VDD and VSS on TopMetal1, and
                                    obstructions over the whole block on Metal1 to Metal5. TopMetal1 is open between the
                                    straps and TopMetal2 is free. It has no antenna data, so the chip must put an
@@ -298,14 +203,14 @@ View                     Size      Content, and what it leaves out
 ``_func_fast``,          each      1.32 V, -40 C with the SRAMs at -55 C, minimum RC), each written with that corner
 ``_shift_slow``,                   alone. It holds pin capacitances, setup and hold at each input, clock-to-output
 ``_shift_fast`` (.lib)             tables against load, and the insertion delay of each clock pin. It leaves out OCV
-                                   derates, clock uncertainty, the drivers of the inputs, internal paths, and power.
-                                   Its setup and hold are single values that ignore the input slew, and one
+                                   derates, clock uncertainty, internal paths, and power. Its setup and hold are
+                                   single values, timed with an ``sg13g2_buf_4`` at every input (section 10), and one
                                    clock-to-output table serves both the earliest and the latest arrival.
-``sobralia.spef``        116.4 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
+``sobralia.spef``        116.3 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
                                    extraction corner, nominal, and the flow's rule file is the same one, so the slow,
                                    typical and fast corners share this extraction. The typical corner uses it as it
                                    is.
-``sobralia_max.spef``,   116.4 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
+``sobralia_max.spef``,   116.3 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
 ``sobralia_min.spef``    each      derives maximum and minimum RC from it. The slow and fast corners use them. They are
                                    estimates, since the kit's own corner rules are uncalibrated.
 ``sobralia_func.sdc``,   10 kB     The block's constraints as signed off. They source the sign-off command's
@@ -320,49 +225,62 @@ the budgets of section 2. The block's own exceptions are already inside the mode
 10 Timing Model Accuracy
 ========================
 
+Each model is written with the constraints' ``sg13g2_buf_4`` on every input, clock inputs included, so that every
+slew inside the block is the one that it was signed off with, and without the constraints' output loads, which the
+model's load tables add. The delay of that driver into the pin's capacitance, taken as one lumped load, is then taken
+out of every setup, hold, clock-to-output and insertion arc, because a timer at the top adds it in front of the model.
+The arcs therefore hold for inputs driven as the specification's ports are. The transitions that this gives at the
+pins are listed below in ps (20% to 80%, rise / fall), as measured on run 8's final database, whose port nets run 9
+shares.
+
+==============================  =====================  =====================
+Pins                            Slow, maximum RC       Fast, minimum RC
+==============================  =====================  =====================
+``core_clk``                    92 / 77                37 / 30
+``lane_clk0`` to 3, ring_clk    54 to 55 / 44 to 45    24 / 19
+lane data                       33 to 85 / 28 to 71    14 to 31 / 11 to 25
+``lane_sysref``                 269 / 224              89 / 73
+residual in                     34 to 73 / 29 to 61    14 to 27 / 12 to 22
+ring in, ``scan_in``            33 to 35 / 28 to 29    14 / 11 to 12
+resets                          34 to 69 / 28 to 58    14 to 26 / 12 to 21
+==============================  =====================  =====================
+
+A stronger or weaker driver shifts the arcs most at ``lane_sysref``, which has no buffer of its own at the pin and a
+162 fF wire: the model carries the specification driver's extra delay into that wire (19 ps at slow, 14 ps at fast).
+
 Each model was compared, port by port, with OpenSTA on the block itself at the same corner, with the same SPEF (``make
 model-check``). Both sides had every port driven by an ``sg13g2_buf_4``, a 20 fF load, zero port delays, no uncertainty
 and no derates. A port fails when the model lies more than 3% of the block's figure, or 10 ps where that is larger, from
-the block. The worst figure of each group in run 8 is given below in ns (block / model), with the worst port's
-difference over both corners and modes. The shift models agree with the func models on the functional ports, and the
-scan outputs are timed in shift only.
+the block. The worst figure of each group in run 9 is given below in ns (block / model), with the worst port's
+difference over both corners and modes (``runs/run9_model_check.txt``). The shift models agree with the func models
+on the functional ports, and the scan outputs are timed in shift only.
 
 =================  ==========  =================  =================  ===============  =======
 Group              Figure      Slow               Fast               Worst port       Result
 =================  ==========  =================  =================  ===============  =======
-lanes              setup       0.045 / 0.051      -0.037 / -0.035    +17 ps           fails
-lanes              hold        0.457 / 0.442      0.234 / 0.230      -17 ps           fails
-link reference     setup       0.142 / 0.128      -0.089 / -0.081    -13 ps           fails
-link reference     hold        1.308 / 1.338      0.644 / 0.641      +30 ps           passes
-residual in        setup       -0.527 / -0.501    -0.346 / -0.341    +27 ps           fails
-residual in        hold        1.190 / 1.169      0.591 / 0.585      -27 ps           fails
-cancellation out   c2q max     3.797 / 3.781      1.579 / 1.581      +44 ps           passes
-cancellation out   c2q min     2.553 / 2.587      1.140 / 1.163      +34 ps           passes
-DAC path           c2q max     5.616 / 5.580      2.255 / 2.251      -36 ps           passes
-DAC path           c2q min     2.929 / 2.891      1.310 / 1.303      -38 ps           passes
-analog canceller   c2q max     4.450 / 4.489      1.740 / 1.766      +40 ps           passes
-analog canceller   c2q min     3.164 / 3.140      1.319 / 1.318      +27 ps           passes
-ring               setup       0.469 / 0.482      0.060 / 0.064      +13 ps           fails
-ring               hold        0.038 / 0.023      0.094 / 0.089      -17 ps           fails
-ring               c2q max     2.606 / 2.603      0.996 / 0.999      +66 ps           fails
-ring               c2q min     1.735 / 1.776      0.735 / 0.742      +55 ps           fails
-scan               setup       0.435 / 0.446      0.066 / 0.069      +28 ps           fails
-scan               hold        1.170 / 1.138      0.622 / 0.616      -32 ps           fails
-scan (shift)       c2q max     4.452 / 4.440      1.779 / 1.782      -21 ps           passes
-scan (shift)       c2q min     1.980 / 1.974      0.853 / 0.856      -23 ps           passes
+lanes              setup       0.045 / 0.045      -0.037 / -0.037    -1 ps            passes
+lanes              hold        0.457 / 0.456      0.234 / 0.234      -1 ps            passes
+link reference     setup       0.142 / 0.136      -0.089 / -0.090    -5 ps            passes
+link reference     hold        1.308 / 1.315      0.644 / 0.646      +7 ps            passes
+residual in        setup       -0.527 / -0.525    -0.346 / -0.345    +2 ps            passes
+residual in        hold        1.190 / 1.188      0.591 / 0.590      -2 ps            passes
+cancellation out   c2q max     3.797 / 3.793      1.579 / 1.577      -4 ps            passes
+cancellation out   c2q min     2.546 / 2.543      1.137 / 1.136      -4 ps            passes
+DAC path           c2q max     5.559 / 5.551      2.235 / 2.226      -21 ps           passes
+DAC path           c2q min     2.932 / 2.922      1.311 / 1.300      -22 ps           passes
+analog canceller   c2q max     4.449 / 4.442      1.740 / 1.735      -10 ps           passes
+analog canceller   c2q min     3.163 / 3.159      1.319 / 1.317      -8 ps            passes
+ring               setup       0.469 / 0.470      0.060 / 0.060      +1 ps            passes
+ring               hold        0.038 / 0.037      0.094 / 0.093      -1 ps            passes
+ring               c2q max     2.605 / 2.603      0.996 / 0.995      -2 ps            passes
+ring               c2q min     1.734 / 1.733      0.735 / 0.734      -2 ps            passes
+scan               setup       0.435 / 0.436      0.066 / 0.066      +3 ps            passes
+scan               hold        1.170 / 1.168      0.622 / 0.621      -3 ps            passes
+scan (shift)       c2q max     4.452 / 4.448      1.779 / 1.777      -3 ps            passes
+scan (shift)       c2q min     1.980 / 1.980      0.853 / 0.853      -3 ps            passes
 =================  ==========  =================  =================  ===============  =======
 
-The model check fails on 26 of its 76 rows. The worst disagreement is at ``scan_in[3]``, slow corner: the block has a
-setup time of -0.374 ns and the model -0.346 ns, 28 ps or 7.5% apart. The largest in absolute terms is the
-clock-to-output time of ``ring_out_frame`` at the slow corner, 66 ps (3.7%), while the other ring outputs agree within
-6 ps. Against run 6, whose inputs reached their first cells over long wires, the input disagreements have fallen from
-up to 63 ps to at most 32 ps, and every input group now agrees at the fast corner (within 7 ps).
-
-The input groups that fail (lanes, link reference, residual in, ring and scan) fail at the slow corner only. There 92
-of the 128 data inputs lie 10 to 32 ps from the block, just over the 10 ps floor or 3% of their figure. Within a group
-every bit is off by nearly the same amount, and setup and hold are off by the same amount in opposite directions (lane
-2: -15 ps setup and +16 ps hold on all 20 bits). Such an offset points to the clock side of the model, the insertion
-delay of the clock pin as the model carries it at the slow corner, and not to the data wires, which the port buffers
-have shortened. The cause has not been traced further. Among the outputs only ``ring_out_frame`` fails, and the other
-output groups agree within 2.4%. Until these rows pass, the chip times the ports of the failing groups flat with the
-netlist and SPEF, or adds the table's worst differences (32 ps at the inputs, 66 ps at ``ring_out_frame``) as margin.
+All 76 rows pass. The worst disagreement is the setup time of ``lane_sysref`` at the slow corner, 0.142 ns in the
+block and 0.136 ns in the model, 5 ps or 3.8% apart, within the 10 ps floor. The DAC path outputs are modelled up to
+22 ps early (1.4%): they are driven over 90 to 110 fF of wire by repair buffers, which a Liberty model can only take as
+a lumped load. The check does not compare the clock insertion arcs.
