@@ -36,7 +36,8 @@ export ECO_SETUP_SLEW_BUFFER  = sg13g2_buf_4
 export ECO_DRIVE_ROUNDS       = 4
 
 # Buffers in series on failing setup paths that drive one load and less
-# than ECO_SHORT_BUFFER_CAP (fF) are removed before any repair.
+# than ECO_SHORT_BUFFER_CAP (fF), from an input net under that figure
+# too, are removed before any repair.
 export ECO_SHORT_BUFFER_CAP   = 10
 
 # ECO buffers go into free sites within ECO_DRIVE_REACH (um) of their

@@ -128,7 +128,10 @@ foreach inst [$block getInsts] {
 # a failing setup path that drives one load and less than
 # ECO_SHORT_BUFFER_CAP (fF), and is the only load of its input, is
 # removed. A buffer whose input net has other loads stays, because
-# joining the nets raised a driver to ten loads and 2.9 ns of slew. remove_buffers runs before the
+# joining the nets raised a driver to ten loads and 2.9 ns of slew, and
+# so does one on a longer input net: the joined net is then judged on
+# its placement estimate, which hid a nand3_1 on 760 um of detoured
+# wire (2.92 ns of slew in run 9). remove_buffers runs before the
 # incremental global route starts, because the router loses track of
 # merged nets inside it (GRT-0013); the merged nets are touched once it
 # has started, so that it routes them again.
@@ -148,6 +151,7 @@ foreach path $paths {
         if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
         set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
         if {[llength [get_pins -of_objects $input_net -filter "direction==input"]] != 1} continue
+        if {[$input_net capacitance [sta::cmd_scene] max] * 1e15 > $::env(ECO_SHORT_BUFFER_CAP)} continue
         dict set short_buffers [get_full_name $cell] [list [get_full_name $input_net] [get_full_name $net]]
     }
 }
