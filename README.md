@@ -11,9 +11,9 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Routed layout of run 8: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
+![Routed layout of run 9: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
 
-The picture is run 8's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
+The picture is run 9's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
 placement and core clock tree). The block is **not signed off**: the open items, each with its figure, are in
 `signoff/pending` and `runs/runs.rst`.
 
@@ -24,38 +24,42 @@ core reset synchronizer's first stage now feeds one second stage, whose twelve r
 crossings check; commit 3b7133c), so the core reset ends three core cycles after release. The outline is fixed in the
 flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section 7.1).
 
-Run 8 (`runs/runs.rst`, section 9) is the current run. It is run 6's floorplan with a buffer beside every pin, repair
-inside the incremental global route, and an ECO stage that buffers slow clock nets and heavy nets on failing paths
-before its timing repair (flow commit 66e7515, RTL commit 3b7133c). The whole sign-off command on its final database
-(`signoff run signoff/sobralia.toml -D flow=build/flow7b --record`) passed 26 checks, DRC, LVS, gate simulation,
-equivalence, power, IR drop and the goals among them, and left four: setup misses by 0.701 ns on 52 of 29,365
-endpoints, two SRAM data inputs exceed their slew limit, the rtl check fails to match 408 registers (a fault of the
-command, with equivalence to the synthesized netlist standing in), and the stale clocks row of `signoff/pending`
-(removed since). Of the project checks, the clock report fails on lane_clk1's skew (0.560 ns against 0.5 ns), and
-the other five pass. An ECO variant tried on run 8's routed database after that run (commit 61b1baa) meets every
-clock target and reaches -0.621 ns, but has not been through the whole sign-off run.
+Run 9 (`runs/runs.rst`, section 10) is the current run: `make signoff` in a fresh clone with an empty build folder,
+which repeated run 8 exactly up to the routed database and then ran the ECO stage of commit 5432cf4 (estimates with
+the fitted layer values, drive buffers in free sites near weak gates, series buffers removed). The figures come from
+the clone at commit 0c826f4. The sign-off command ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, gate simulation,
+equivalence, clocks, power, IR drop, rebuilt views and the goals among them, and three open: setup misses by 0.520 ns
+on 50 of 29,361 endpoints, one internal net exceeds its slew limit, and the rtl check fails to match 408 registers (a
+fault of the command, with equivalence to the synthesized netlist standing in). Every project check passed, and the
+timing models agree with the block on all 76 rows of the model check.
+
+One change followed run 9: the ECO stage of commit c0ee292 no longer removes a series buffer from a long net, which
+was the cause of run 9's slew miss. On run 9's routed database it passed every electrical item and gave -0.522 ns of
+setup (sign-off's slack, electrical and clocks checks only, `runs/runs.rst` section 10.5); it has not been through a
+whole sign-off run, so the figures below remain run 9's.
 
 ## Targets and measured results
 
-The table gives each target of the Sobralia-SIC requirements against run 8's final database, from the whole sign-off
-run above or from `make checks` on the same database, unless the source says otherwise.
+The table gives each target of the Sobralia-SIC requirements against run 9's final database, from `make signoff` in
+the clean checkout at commit 0c826f4 (the sign-off command and the project checks), unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | -0.060 ns, TNS -0.2 ns | run 8, flow report |
-| Setup at the slow corner, global route (func) | aim about -0.1 ns | -0.985 ns after repair, -1.404 ns after antenna repair | run 8, flow report |
-| Setup at the slow corner, routed (func and shift) | >= 0 | -0.701 ns on 52 endpoints, TNS -6.75 ns (before the ECO stage -0.832 ns on 93) | run 8, sign-off `slack` |
-| Hold at slow and fast corners, routed | >= 0 | +0.010 ns (fast), both modes, every corner met | run 8, sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.320 ns, 0.550 ns over every sink, SRAM clock pins 0.111 ns ahead to 0.048 ns behind the mean (fast 1.194 ns, 0.352 ns) | run 8, `make clock-report` |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.233 ns; skew 0.560 ns on lane_clk1 (missed), at most 0.457 ns on the others | run 8, `make clock-report` |
-| Clock-pin slew at the typical corner | 150 ps | every register clock pin within it (126 ps at worst in the flow's report) | run 8, sign-off `clocks` |
-| Slew, capacitance, fanout | none over | 2 slew misses on SRAM data inputs (0.812 ns against 0.595 ns); every port has a buffer | run 8, sign-off `electrical` |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.21 ns, 0.59 ns (slow); both corners pass | run 8, `make gray-report` |
-| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, commit 3b7133c, `make restart-report` |
-| Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, commit 3b7133c |
-| Hop span | 880 cycles | 863 cycles | bench `+test=workload`, commit 3b7133c |
-| Static IR drop per rail | 3% | 0.18% (2.21 mV) on VDD, 2.14 mV on VSS; power 167.0 mW in the workload run | run 8, sign-off `ir`, `power` |
-| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 62.2% of the core placed | run 8, sign-off `goals`, `make utilization` |
+| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | -0.060 ns, TNS -0.2 ns | run 9, flow report |
+| Setup at the slow corner, global route (func) | aim about -0.1 ns | -0.985 ns after repair, -1.404 ns after antenna repair | run 9, flow report |
+| Setup at the slow corner, routed (func and shift) | >= 0 | -0.520 ns on 50 endpoints, TNS -6.06 ns (missed; shift met) | run 9, sign-off `slack` |
+| Hold at slow and fast corners, routed | >= 0 | +0.008 ns (shift, fast), +0.059 ns in func; every corner met | run 9, sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.344 ns, 0.573 ns over every sink, SRAM clock pins 0.109 ns ahead to 0.049 ns behind the mean (fast 1.194 ns, 0.351 ns) | run 9, project clock report |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.164 ns and 0.457 ns (lane_clk0); lane_clk1 0.263 ns | run 9, project clock report |
+| Clock-pin slew at the typical corner | 150 ps | 123.7 ps at worst | run 9, sign-off `clocks` |
+| Slew, capacitance, fanout | none over | 1 net over its slew limit (2.924 ns against 2.507 ns); every port has a buffer | run 9, sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.21 ns, 0.59 ns (slow); both corners pass | run 9, project Gray-bus report |
+| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, run 9's sign-off, project restart report |
+| Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, sign-off `goals` |
+| Hop span | 880 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
+| Static IR drop per rail | 3% | 0.18% (2.21 mV) on VDD, 2.14 mV on VSS; power 167.0 mW in the workload run | run 9, sign-off `ir`, `power` |
+| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 62.2% of the core placed | run 9, sign-off `goals`, project utilization |
+| Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 5 ps | run 9, `make model-check` |
 | Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but the
@@ -64,27 +68,25 @@ customer's cell estimate is exceeded by the arithmetic that the specification fi
 
 ## Release 1.0
 
-Release 1.0 is the block as run 8 built it: RTL of commit 3b7133c, flow and ECO scripts of commit 66e7515, and the
-hand-off views that `make views` builds from that run's final database (GDS 125.2 MB, netlists 19.8 MB and 14.7 MB,
-SPEF 116.4 MB with max and min copies, LEF 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and Liberty
-models are that database's, and sign-off's `rebuilt` check passes on them. The integration notes (doc/integration.rst)
-give the pins, clocks, resets, scan, supply and the views' limits with run 8's figures.
+Release 1.0 is the block as run 9 built it from a clean checkout: RTL of commit 3b7133c, flow, ECO stage and view
+scripts of commit 0c826f4, and the hand-off views that `make views` built there (GDS 125.1 MB, netlists 19.8 MB and
+14.7 MB, SPEF 116.3 MB with max and min copies, LEF 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and
+Liberty models are that database's, and sign-off's `rebuilt` check passes on them. The integration notes
+(doc/integration.rst) give the pins, clocks, resets, scan, supply and the views' limits with run 9's figures.
 
-It is released **not signed off**. `signoff run signoff/sobralia.toml -D flow=build/flow7b --release` on run 8's
-final database ended SIGNOFF FAIL: 28 checks passed (clocks and record among them, every figure within 2% of
-`runs/signoff.csv`), and rtl, slack and electrical failed, since the release bars allow nothing open. These items are
-open, each with its figure and cause in `signoff/pending`:
+It is released **not signed off**. `signoff run signoff/sobralia.toml --release` in the same clone, on run 9's final
+database, ended SIGNOFF FAIL: 28 checks passed (DRC, LVS, clocks, rebuilt and record among them, every recorded figure
+within 2% of `runs/signoff.csv`), and rtl, slack and electrical failed, since the release bars allow nothing open.
+These items are open, each with its figure and cause in `signoff/pending`:
 
-- setup: -0.701 ns at the slow corner on 52 endpoints (fitter operand-select decode, engine butterflies);
-- electrical: 2 slew misses on SRAM data inputs;
-- rtl: a fault of the sign-off command's register matching on run 8 (equivalence to the synthesized netlist stands in);
-- lane_clk1 skew: 0.560 ns against 0.5 ns (project clock report);
-- timing models: 26 of 76 rows differ from the block by more than 3% or 10 ps (inputs at the slow corner, ring output).
+- setup: -0.520 ns at the slow corner on 50 endpoints (the fitter's operand select in the full rows beside the register
+  file, and the estimator's |X|^2 term); best figure -0.430 ns in run 6;
+- electrical: one internal net over its slew limit (2.924 ns against 2.507 ns);
+- rtl: a fault of the sign-off command's register matching (equivalence to the synthesized netlist stands in).
 
-Known limitations: the timing models of the failing rows must not be relied on at those ports, which the chip should
-time flat with the netlist and SPEF; `make signoff` from a clean checkout has not been run on this release (its stages
-were run one by one, in a work folder of their own); the SPEF corners are the kit's nominal extraction scaled by 1.12
-and 0.88.
+Known limitations: the model's arcs hold for inputs driven like the specification's ports (an `sg13g2_buf_4`), and
+`lane_sysref` is the most sensitive to another driver (doc/integration.rst, section 10); the SPEF corners are the kit's
+nominal extraction scaled by 1.12 and 0.88; the port slacks in the integration notes are run 8's.
 
 ## Layout of the tree
 
