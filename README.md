@@ -34,9 +34,9 @@ fault of the command, with equivalence to the synthesized netlist standing in). 
 timing models agree with the block on all 76 rows of the model check.
 
 One change followed run 9: the ECO stage of commit c0ee292 no longer removes a series buffer from a long net, which
-was the cause of run 9's slew miss. On run 9's routed database it passed every electrical item and gave -0.522 ns of
-setup (sign-off's slack, electrical and clocks checks only, `runs/runs.rst` section 10.5); it has not been through a
-whole sign-off run, so the figures below remain run 9's.
+was the cause of run 9's slew miss. `make signoff` in the same clone at commit a9bd8c4 (run 10, `runs/runs.rst`
+section 10.6) passed every electrical item with it and read -0.522 ns of setup on 47 endpoints; its DRC had not ended
+when this was written, so release 1.0 and the figures below remain run 9's, and the models in `views/` are run 10's.
 
 ## Targets and measured results
 
@@ -71,7 +71,7 @@ customer's cell estimate is exceeded by the arithmetic that the specification fi
 Release 1.0 is the block as run 9 built it from a clean checkout: RTL of commit 3b7133c, flow, ECO stage and view
 scripts of commit 0c826f4, and the hand-off views that `make views` built there (GDS 125.1 MB, netlists 19.8 MB and
 14.7 MB, SPEF 116.3 MB with max and min copies, LEF 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and
-Liberty models are that database's, and sign-off's `rebuilt` check passes on them. The integration notes
+Liberty models of commit 0c826f4 are that database's, and sign-off's `rebuilt` check passes on them. The integration notes
 (doc/integration.rst) give the pins, clocks, resets, scan, supply and the views' limits with run 9's figures.
 
 It is released **not signed off**. `signoff run signoff/sobralia.toml --release` in the same clone, on run 9's final
