@@ -84,9 +84,18 @@ if {$::env(GRT_REPAIR)} {
 # database it drops the NDRs of two gated clock nets (GRT-0273), with or
 # without -allow_congestion, and costs 0.6 ns of setup and 0.4 ns of
 # hold, which are left to the ECO stage.
+# The nets between the ports and their buffers are kept from repair
+# (port_buffers.tcl), and a diode on one stopped run 11 here with
+# ODB-0373, so the mark is lifted for the antenna repair alone.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [llength [$net getBTerms]]} { lappend kept_nets $net }
+}
+foreach net $kept_nets { $net setDoNotTouch 0 }
 timed_step "antenna repair" {
     repair_antennas -iterations $::env(GRT_ANTENNA_ITERATIONS)
 }
+foreach net $kept_nets { $net setDoNotTouch 1 }
 
 # repair_antennas routes its diode nets without -allow_congestion, so a
 # route left congested here fails the next parasitics estimate (EST-0005).
