@@ -55,9 +55,8 @@ module dh_unit (
     logic [44:0] product_carry;
     logic        pair_part;
     logic        pair_below;
-    logic [36:0] pair_sum;
-    logic [36:0] pair_carry;
-    logic        pair_low_carry;
+    logic [44:0] pair_sum;
+    logic [44:0] pair_carry;
     logic        pair_clk;
     logic [15:0] rounded;
     logic [15:0] staged_re;
@@ -342,16 +341,13 @@ module dh_unit (
     );
 
     always_ff @(posedge pair_clk) begin
-        pair_part      <= slot;
-        pair_below     <= product_below;
-        pair_sum       <= product_sum[44:8];
-        pair_carry     <= product_carry[44:8];
-        pair_low_carry <= low_carry(product_sum[7:0], product_carry[7:0]);
+        pair_part  <= slot;
+        pair_below <= product_below;
+        pair_sum   <= product_sum;
+        pair_carry <= product_carry;
     end
 
-    // The low byte of the sum only carries into bit 8, so its carry is taken a
-    // stage early and the final sum is 37 bits long.
-    assign rounded = pair_below ? 16'd0 : round_dh({pair_sum + pair_carry + 37'(pair_low_carry), 8'd0});
+    assign rounded = pair_below ? 16'd0 : round_dh(pair_sum + pair_carry);
 
     // Real part staged, both parts out together
     clock_gate staged_gate (
@@ -392,12 +388,6 @@ module dh_unit (
     // The top bit of the result is the borrow.
     function automatic logic [25:0] borrow_difference(input logic [24:0] minuend, input logic [24:0] subtrahend);
         return {1'b0, minuend} - {1'b0, subtrahend};
-    endfunction
-
-    function automatic logic low_carry(input logic [7:0] left, input logic [7:0] right);
-        logic [8:0] total;
-        total = {1'b0, left} + {1'b0, right};
-        return total[8];
     endfunction
 
     // sat16(value >> 15), the rounding term already added

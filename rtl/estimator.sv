@@ -119,11 +119,11 @@ module estimator #(
     logic [19:0] cross_value;
     logic        cross_clk;
 
-    logic [31:0] x_held;
-    logic        held_clk;
-    logic [1:0]  negative;
-    logic [14:0] magnitude [2];
-    logic [31:0] square_rows [19];
+    logic        square_second;
+    logic [15:0] square_input;
+    logic [14:0] magnitude;
+    logic        negative;
+    logic [31:0] square_rows [10];
     logic [31:0] square_sum;
     logic [31:0] square_carry;
     logic [31:0] power;
@@ -378,45 +378,38 @@ module estimator #(
     // ------------------------------------------------------------
 
     // x^2 = y^2 + s (2y + 1) with s the sign and y = x ^ s in fifteen bits. The rows
-    // of y^2 for bits i and i + 8 do not overlap and share one row. The X word is
-    // held at the pair event and both squares are summed with the rounding term 64
-    // in the next cycle. Squaring Xr straight from the read-data register beside
-    // ref_bins, and Xi into the sum a cycle later, missed setup by 0.37 ns.
-    clock_gate held_gate (
-        .clk         (clk),
-        .enable      (advance & event_bits[EVENT_PAIR]),
-        .test_enable (test_mode),
-        .gated_clk   (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-        x_held <= ref_bins_rdata[31:0];
+    // of y^2 for bits i and i + 8 do not overlap and share one row. The first
+    // cycle squares Xr with the rounding term 64, the second adds Xi^2 to it.
+    // The second-cycle select has a flip-flop of its own, a copy of its event bit.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_second <= 1'b0;
+        end else if (advance) begin
+            square_second <= event_bits[EVENT_PAIR];
+        end
     end
 
-    assign negative[0]  = x_held[31];
-    assign negative[1]  = x_held[15];
-    assign magnitude[0] = x_held[30:16] ^ {15{negative[0]}};
-    assign magnitude[1] = x_held[14:0] ^ {15{negative[1]}};
+    assign square_input = square_second ? ref_bins_rdata[15:0] : ref_bins_rdata[31:16];
+    assign negative     = square_input[15];
+    assign magnitude    = square_input[14:0] ^ {15{negative}};
 
     always_comb begin
-        for (int p = 0; p < 2; p++) begin
-            for (int r = 0; r < 8; r++) begin
-                square_rows[9*p+r] = '0;
-                for (int i = r; i < 15; i += 8) begin
-                    square_rows[9*p+r][2*i] = magnitude[p][i];
-                    for (int j = i + 1; j < 15; j++) begin
-                        square_rows[9*p+r][i+j+1] = magnitude[p][i] & magnitude[p][j];
-                    end
+        for (int r = 0; r < 8; r++) begin
+            square_rows[r] = '0;
+            for (int i = r; i < 15; i += 8) begin
+                square_rows[r][2*i] = magnitude[i];
+                for (int j = i + 1; j < 15; j++) begin
+                    square_rows[r][i+j+1] = magnitude[i] & magnitude[j];
                 end
             end
-            square_rows[9*p+8] = negative[p] ? {16'd0, magnitude[p], 1'b1} : 32'd0;
         end
-        square_rows[18] = 32'd64;
+        square_rows[8] = negative ? {16'd0, magnitude, 1'b1} : 32'd0;
+        square_rows[9] = square_second ? power : 32'd64;
     end
 
     carry_save_tree #(
         .WIDTH (32),
-        .ROWS  (19)
+        .ROWS  (10)
     ) square_tree (
         .rows  (square_rows),
         .sum   (square_sum),
@@ -425,7 +418,7 @@ module estimator #(
 
     clock_gate power_gate (
         .clk         (clk),
-        .enable      (advance & event_bits[EVENT_PAIR+1]),
+        .enable      (advance & (event_bits[EVENT_PAIR] | event_bits[EVENT_PAIR+1])),
         .test_enable (test_mode),
         .gated_clk   (power_clk)
     );

@@ -34,10 +34,10 @@ module fft_bf2ii #(
     logic signed [15:0] x_im;
     logic signed [15:0] y_re;
     logic signed [15:0] y_im;
-    logic [31:0]        straight_sum;
-    logic [31:0]        straight_difference;
-    logic [31:0]        turned_sum;
-    logic [31:0]        turned_difference;
+    logic signed [15:0] term_re;
+    logic signed [15:0] term_im;
+    logic               negate_re;
+    logic               negate_im;
     logic [31:0]        sum;
     logic [31:0]        difference;
     logic               last_inverse;
@@ -56,17 +56,22 @@ module fft_bf2ii #(
     assign y_re    = delay_head[31:16];
     assign y_im    = delay_head[15:0];
 
-    // Both the straight and the turned word are added, and the rotate flag
-    // picks the result. The flag fans out to the whole word, and ahead of
-    // the adders it started paths that missed setup by 0.2 ns.
-    assign straight_sum        = {add_term(y_re, x_re, 1'b0, 1'b0), add_term(y_im, x_im, 1'b0, 1'b0)};
-    assign straight_difference = {add_term(y_re, x_re, 1'b0, 1'b1), add_term(y_im, x_im, 1'b0, 1'b1)};
-    assign turned_sum          = {add_term(y_re, x_im, in_inverse, 1'b0), add_term(y_im, x_re, !in_inverse, 1'b0)};
-    assign turned_difference   = {add_term(y_re, x_im, in_inverse, 1'b1), add_term(y_im, x_re, !in_inverse, 1'b1)};
+    always_comb begin
+        term_re   = x_re;
+        term_im   = x_im;
+        negate_re = 1'b0;
+        negate_im = 1'b0;
+        if (rotate) begin
+            term_re   = x_im;
+            term_im   = x_re;
+            negate_re = in_inverse;
+            negate_im = !in_inverse;
+        end
+    end
 
     // Butterfly
-    assign sum        = rotate ? turned_sum : straight_sum;
-    assign difference = rotate ? turned_difference : straight_difference;
+    assign sum        = {add_term(y_re, term_re, negate_re, 1'b0), add_term(y_im, term_im, negate_im, 1'b0)};
+    assign difference = {add_term(y_re, term_re, negate_re, 1'b1), add_term(y_im, term_im, negate_im, 1'b1)};
 
     assign delay_advance = in_valid;
     assign delay_store   = compute ? difference : in_data;
