@@ -19,7 +19,10 @@ The figures below come from run 9's final database, the routed block after its E
 in a clean checkout (flow commit 0c826f4 with the ECO stage of commit 5432cf4, RTL commit 3b7133c), unless a section
 names another run. The port slacks of section 2 are run 8's, whose port paths run 9 shares up to its ECO stage. Run 9
 is not signed off. Inside the block it misses setup by 0.520 ns on 50 endpoints at the slow corner, and one internal
-net exceeds its slew limit. The figures will be replaced by those of the signed-off run.
+net exceeds its slew limit. Run 10 (release 1.1, commit 939408c) differs from run 9 only in its ECO stage: its clock,
+IR and port figures are the same, every slew, capacitance and fanout item passes, setup misses by 0.522 ns on 47
+endpoints, and its models agree with the block on all 76 rows of the model check (worst 5 ps). The figures will be
+replaced by those of the signed-off run.
 
 2 Pins
 ======

@@ -24,65 +24,67 @@ core reset synchronizer's first stage now feeds one second stage, whose twelve r
 crossings check; commit 3b7133c), so the core reset ends three core cycles after release. The outline is fixed in the
 flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section 7.1).
 
-Run 9 (`runs/runs.rst`, section 10) is the current run: `make signoff` in a fresh clone with an empty build folder,
-which repeated run 8 exactly up to the routed database and then ran the ECO stage of commit 5432cf4 (estimates with
-the fitted layer values, drive buffers in free sites near weak gates, series buffers removed). The figures come from
-the clone at commit 0c826f4. The sign-off command ended SIGNOFF OPEN with 27 checks passed, DRC, LVS, gate simulation,
-equivalence, clocks, power, IR drop, rebuilt views and the goals among them, and three open: setup misses by 0.520 ns
-on 50 of 29,361 endpoints, one internal net exceeds its slew limit, and the rtl check fails to match 408 registers (a
-fault of the command, with equivalence to the synthesized netlist standing in). Every project check passed, and the
-timing models agree with the block on all 76 rows of the model check.
-
-One change followed run 9: the ECO stage of commit c0ee292 no longer removes a series buffer from a long net, which
-was the cause of run 9's slew miss. `make signoff` in the same clone at commit a9bd8c4 (run 10, `runs/runs.rst`
-section 10.6) passed every electrical item with it and read -0.522 ns of setup on 47 endpoints; its DRC had not ended
-when this was written, so release 1.0 and the figures below remain run 9's, and the models in `views/` are run 10's.
+Release 1.1 (below) is run 10, `make signoff` on the current RTL, flow and ECO stage. Runs 11 and 12 (`runs/runs.rst`,
+sections 11 and 12) tried RTL changes at the cause of run 10's failing paths: they met setup at placement (+0.051 ns with
+ideal clocks), but after the tree the fitter's P-entry select read -1.30 ns, because the P registers lie 550 um from the
+fitter's count, and global route overflowed. Those changes were taken back (commit 82c3f58).
 
 ## Targets and measured results
 
-The table gives each target of the Sobralia-SIC requirements against run 9's final database, from `make signoff` in
-the clean checkout at commit 0c826f4 (the sign-off command and the project checks), unless the source says otherwise.
+The table gives each target of the Sobralia-SIC requirements against release 1.1, run 10's final database, from
+`make signoff` in the clone at commit 939408c (the sign-off command and the project checks), unless the source says
+otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at the slow corner, placed (func) | WNS >= -0.36 ns (placement goal) | -0.060 ns, TNS -0.2 ns | run 9, flow report |
-| Setup at the slow corner, global route (func) | aim about -0.1 ns | -0.985 ns after repair, -1.404 ns after antenna repair | run 9, flow report |
-| Setup at the slow corner, routed (func and shift) | >= 0 | -0.520 ns on 50 endpoints, TNS -6.06 ns (missed; shift met) | run 9, sign-off `slack` |
-| Hold at slow and fast corners, routed | >= 0 | +0.008 ns (shift, fast), +0.059 ns in func; every corner met | run 9, sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.344 ns, 0.573 ns over every sink, SRAM clock pins 0.109 ns ahead to 0.049 ns behind the mean (fast 1.194 ns, 0.351 ns) | run 9, project clock report |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.164 ns and 0.457 ns (lane_clk0); lane_clk1 0.263 ns | run 9, project clock report |
-| Clock-pin slew at the typical corner | 150 ps | 123.7 ps at worst | run 9, sign-off `clocks` |
-| Slew, capacitance, fanout | none over | 1 net over its slew limit (2.924 ns against 2.507 ns); every port has a buffer | run 9, sign-off `electrical` |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.21 ns, 0.59 ns (slow); both corners pass | run 9, project Gray-bus report |
-| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, run 9's sign-off, project restart report |
+| Setup at the slow corner, routed (func and shift) | >= 0 | -0.522 ns on 47 endpoints, TNS -5.33 ns (missed; shift met) | run 10, sign-off `slack` |
+| Hold at slow and fast corners, routed | >= 0 | +0.008 ns (fast, both modes); every corner met | run 10, sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.345 ns, 0.573 ns over every sink, SRAM clock pins 0.109 ns ahead to 0.049 ns behind the mean (fast 1.193 ns, 0.351 ns) | run 10, project clock report |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.164 ns and 0.457 ns (lane_clk0); lane_clk1 0.263 ns | run 10, project clock report |
+| Clock-pin slew at the typical corner | 150 ps | 123.7 ps at worst | run 10, sign-off `clocks` |
+| Slew, capacitance, fanout | none over | none over; every port has a buffer | run 10, sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.21 ns, 0.59 ns (slow); both corners pass | run 10, project Gray-bus report |
+| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, project restart report |
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, sign-off `goals` |
 | Hop span | 880 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
-| Static IR drop per rail | 3% | 0.18% (2.21 mV) on VDD, 2.14 mV on VSS; power 167.0 mW in the workload run | run 9, sign-off `ir`, `power` |
-| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 62.2% of the core placed | run 9, sign-off `goals`, project utilization |
-| Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 5 ps | run 9, `make model-check` |
-| Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis |
+| Static IR drop per rail | 3% | 0.18% (2.21 mV) on VDD, 2.14 mV on VSS; power 167.0 mW in the workload run | run 10, sign-off `ir`, `power` |
+| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 62.2% of the core placed | run 10, sign-off `goals`, project utilization |
+| Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 5 ps | run 10, `make model-check` |
+| Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis (RTL of release 1.1) |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but the
 recursion would be 3,418 cycles (unit-bench estimate), over the limit, so FIT_MACS = 2 is used. The
 customer's cell estimate is exceeded by the arithmetic that the specification fixes, on a kit without adder cells.
 
-## Release 1.0
+Runs 11 and 12 gave these figures with the RTL changes of commits c512cf9 and 6daf210, now taken back.
 
-Release 1.0 is the block as run 9 built it from a clean checkout: RTL of commit 3b7133c, flow, ECO stage and view
-scripts of commit 0c826f4, and the hand-off views that `make views` built there (GDS 125.1 MB, netlists 19.8 MB and
-14.7 MB, SPEF 116.3 MB with max and min copies, LEF 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and
-Liberty models of commit 0c826f4 are that database's, and sign-off's `rebuilt` check passes on them. The integration notes
-(doc/integration.rst) give the pins, clocks, resets, scan, supply and the views' limits with run 9's figures.
+| Figure | Run 11 | Run 12 |
+|---|---|---|
+| Logic cells, synthesis | 91,825 | 91,645 |
+| Setup at placement, ideal clocks | -0.537 ns (estimator's dH rounding) | +0.051 ns, no failing endpoint |
+| Setup after the tree | -0.569 ns | -1.304 ns (fitter's P-entry select) |
+| core_clk after the tree (slow) | 2.452 ns, 0.542 ns skew | 2.466 ns, 0.564 ns skew |
+| Global route | -1.389 ns after repair, no overflow; stopped in antenna repair (fixed by commit dba5266) | stopped with 24 overflows |
 
-It is released **not signed off**. `signoff run signoff/sobralia.toml --release` in the same clone, on run 9's final
-database, ended SIGNOFF FAIL: 28 checks passed (DRC, LVS, clocks, rebuilt and record among them, every recorded figure
-within 2% of `runs/signoff.csv`), and rtl, slack and electrical failed, since the release bars allow nothing open.
-These items are open, each with its figure and cause in `signoff/pending`:
 
-- setup: -0.520 ns at the slow corner on 50 endpoints (the fitter's operand select in the full rows beside the register
-  file, and the estimator's |X|^2 term); best figure -0.430 ns in run 6;
-- electrical: one internal net over its slew limit (2.924 ns against 2.507 ns);
+## Release 1.1
+
+Release 1.1 is the block as run 10 built it: RTL of commit 3b7133c, flow of run 9 with the ECO stage of commit c0ee292,
+and the hand-off views that `make views` built there (GDS 125.1 MB, netlists 19.8 MB and 14.7 MB, SPEF 116.3 MB with
+max and min copies, LEF 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and Liberty models of commit
+939408c are that database's, and sign-off's `rebuilt` check passes on them. Run 10 went on in run 9's clone (a fresh
+checkout with an empty build folder) from its stamps, so that every stage before the ECO stage is run 9's. The
+integration notes (doc/integration.rst) give the pins, clocks, resets, scan, supply and the views' limits.
+
+It is released **not signed off**. `signoff run signoff/sobralia.toml --release` in the same clone ended SIGNOFF FAIL:
+29 checks passed (DRC, LVS, electrical, clocks, rebuilt and record among them), and rtl and slack failed, since the
+release bars allow nothing open. These items are open, each with its figure and cause in `signoff/pending`:
+
+- setup: -0.522 ns at the slow corner on 47 endpoints (the fitter's operand select, the estimator's |X|^2 term and the
+  stage-3 butterfly); best figure -0.430 ns in run 6;
 - rtl: a fault of the sign-off command's register matching (equivalence to the synthesized netlist stands in).
+
+Release 1.0 (commit 0c826f4, run 9) also had one internal net over its slew limit, which release 1.1 repairs.
 
 Known limitations: the model's arcs hold for inputs driven like the specification's ports (an `sg13g2_buf_4`), and
 `lane_sysref` is the most sensitive to another driver (doc/integration.rst, section 10); the SPEF corners are the kit's
