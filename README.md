@@ -27,7 +27,10 @@ flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (do
 Release 1.1 (below) is run 10, `make signoff` on the current RTL, flow and ECO stage. Runs 11 and 12 (`runs/runs.rst`,
 sections 11 and 12) tried RTL changes at the cause of run 10's failing paths: they met setup at placement (+0.051 ns with
 ideal clocks), but after the tree the fitter's P-entry select read -1.30 ns, because the P registers lie 550 um from the
-fitter's count, and global route overflowed. Those changes were taken back (commit 82c3f58).
+fitter's count, and global route overflowed. Those changes were taken back (commit 82c3f58). Runs 13 and 14 (section 13)
+put the fitter's operand selects on a copy of the count beside the P registers: the block came within 0.1 ns after the
+tree for the first time, but after the ECO stage it read -0.653 ns, the engine's stage 3 now the worst, so that trial
+is kept only as `runs/run14_rtl.patch`.
 
 ## Targets and measured results
 
@@ -56,15 +59,16 @@ At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis on
 recursion would be 3,418 cycles (unit-bench estimate), over the limit, so FIT_MACS = 2 is used. The
 customer's cell estimate is exceeded by the arithmetic that the specification fixes, on a kit without adder cells.
 
-Runs 11 and 12 gave these figures with the RTL changes of commits c512cf9 and 6daf210, now taken back.
+Runs 11 to 14 gave these figures with RTL that is not in `rtl/`: runs 11 and 12 with commits c512cf9 and 6daf210, now
+taken back, and runs 13 and 14 with the trial RTL of `runs/run14_rtl.patch` (run 13 without its split dH sum).
 
-| Figure | Run 11 | Run 12 |
-|---|---|---|
-| Logic cells, synthesis | 91,825 | 91,645 |
-| Setup at placement, ideal clocks | -0.537 ns (estimator's dH rounding) | +0.051 ns, no failing endpoint |
-| Setup after the tree | -0.569 ns | -1.304 ns (fitter's P-entry select) |
-| core_clk after the tree (slow) | 2.452 ns, 0.542 ns skew | 2.466 ns, 0.564 ns skew |
-| Global route | -1.389 ns after repair, no overflow; stopped in antenna repair (fixed by commit dba5266) | stopped with 24 overflows |
+| Figure | Run 11 | Run 12 | Run 13 | Run 14 |
+|---|---|---|---|---|
+| Logic cells, synthesis | 91,825 | 91,645 | 90,012 | 90,390 |
+| Setup at placement, ideal clocks | -0.537 ns | +0.051 ns | -0.278 ns | +0.055 ns |
+| Setup after the tree | -0.569 ns | -1.304 ns | -0.761 ns | -0.101 ns |
+| Global route | -1.389 ns after repair; stopped in antenna repair (fixed by commit dba5266) | stopped with 24 overflows | -1.539 ns after repair | -1.954 ns after antenna repair, no overflow |
+| Routed, then after the ECO stage (sign-off slack) | | | | -1.244 ns, then -0.653 ns on 96 endpoints (electrical and clocks pass) |
 
 
 ## Release 1.1
