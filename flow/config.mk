@@ -52,11 +52,16 @@ export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7272
 export SYNTH_MEMORY_MAX_BITS  = 8192
 
-# Carry chains map to Kogge-Stone prefix trees, which time better here than
-# Han-Carlson. The area script has no delay target: ABC recovers area on every
-# path up to the delay of the longest one in the whole netlist, lane and ring
-# logic included, so the RTL keeps its deepest paths short.
-export SYNTH_OPERATIONS_ARGS  = -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Carry chains map to Brent-Kung prefix networks, which flow/carry_map.tcl
+# maps in an ABC pass of their own so that they keep their depth. Synth's
+# own generic ABC pass is left out (-noabc), since it turns the networks
+# into ripple chains first; carry_map.tcl runs it on the other logic.
+export SYNTH_SCRIPT          = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS            = -noabc
+export SYNTH_OPERATIONS_ARGS = -extra-map $(FLOW_DIR)/lcu_brent_kung.v
+export CARRY_ABC_SCRIPT      = $(FLOW_DIR)/abc_carry.script
+export SYNTH_CONTROL_UNITS   = lane_rx comma_align dec8b10b ring_node regfile link_align ebuf_read \
+                               hop_seq loop_seq out_stream sample_capture delay_sram delay_flops fft_engine
 
 # ================================================================
 # Floorplan

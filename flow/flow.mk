@@ -36,7 +36,8 @@ RTL_FILES = $(foreach file,$(shell sed -e 's/\#.*//' $(FILE_LIST)),$(if $(filter
 
 # Each stage hashes the database and constraints that it reads, and
 # the scripts and settings that drive it.
-YOSYS_INPUTS     = $(FILE_LIST) $(RTL_FILES) $(FLOW_SCRIPTS)/config.mk
+YOSYS_INPUTS     = $(FILE_LIST) $(RTL_FILES) $(FLOW_SCRIPTS)/config.mk $(addprefix $(FLOW_SCRIPTS)/,synth.tcl carry_map.tcl \
+                   abc_carry.script lcu_brent_kung.v)
 SYNTH_INPUTS     = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_SCRIPTS)/config.mk
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_ROOT)/constraints/sobralia_func.sdc \
                    $(FLOW_SCRIPTS)/config.mk $(addprefix $(FLOW_SCRIPTS)/,setup.tcl scan_swap.tcl pins.tcl \

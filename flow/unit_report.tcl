@@ -5,6 +5,7 @@
 # The flow synthesizes the block flat; this run keeps each unit whole
 # with the same mapping, only to count its cells.
 yosys -import
+source [file join [file dirname [file normalize [info script]]] carry_map.tcl]
 
 set top     $::env(DESIGN_NAME)
 set report  $::env(UNIT_REPORT)
@@ -31,7 +32,7 @@ set units [tee -q -s result.string select -list-mod $top/c:* %M =A:liberty_cell 
 foreach unit $units { setattr -mod -set keep_hierarchy 1 $unit }
 
 # Mapping
-synth -top $top -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -flatten {*}$::env(SYNTH_ARGS) {*}$::env(SYNTH_OPERATIONS_ARGS)
 yosys rename -wire
 opt -purge
 techmap -map $::env(LATCH_MAP_FILE)
@@ -43,7 +44,7 @@ set out [open $constr w]
 puts $out "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $out "set_load $::env(ABC_LOAD_IN_FF)"
 close $out
-abc -script $::env(SCRIPTS_DIR)/abc_area.script {*}$lib_args {*}$dont_use -constr $constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
+map_cells -script $::env(SCRIPTS_DIR)/abc_area.script {*}$lib_args {*}$dont_use -constr $constr -D $::env(ABC_CLOCK_PERIOD_IN_PS)
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
