@@ -125,6 +125,10 @@ module fitter #(
     logic        step_issue;
     logic [5:0]  phase_count_next;
     logic [5:0]  step_count_next;
+    logic [5:0]  count_up;
+    logic [5:0]  select_count;
+    logic        step_restart;
+    logic        step_delta_next;
     logic [1:0]  step_tap;
     logic        step_half;
     logic [1:0]  step_j;
@@ -472,10 +476,23 @@ module fitter #(
         // Step operands: the P entry of tap u TAPS_PER + step_tap, column step_j, and
         // the tap of a delta product, both taken a cycle ahead from the next step
         // fields. P and the taps hold still through a step.
+        // The wide selects take the incremented count from select_count, and the
+        // late restart and phase decode only pick one of three words, because the
+        // select through step_tap_next missed setup by 0.52 ns.
         always_ff @(posedge clk) begin
-            step_entry   <= p[32*(4*(u*TAPS_PER + 32'(step_tap_next)) + 32'(step_j_next)) +: 32];
-            step_tap_re  <= a_re[step_tap_next];
-            step_tap_im  <= a_im[step_tap_next];
+            if (step_restart) begin
+                step_entry  <= p[32*(4*(u*TAPS_PER)) +: 32];
+                step_tap_re <= a_re[0];
+                step_tap_im <= a_im[0];
+            end else if (step_delta_next) begin
+                step_entry  <= p[32*(4*(u*TAPS_PER + 32'(select_count[2:1]))) +: 32];
+                step_tap_re <= a_re[select_count[2:1]];
+                step_tap_im <= a_im[select_count[2:1]];
+            end else begin
+                step_entry  <= p[32*(4*(u*TAPS_PER + 32'(select_count[4:3])) + 32'(select_count[1:0])) +: 32];
+                step_tap_re <= a_re[select_count[4:3]];
+                step_tap_im <= a_im[select_count[4:3]];
+            end
         end
 
         // Multiply-accumulate inputs
@@ -651,7 +668,9 @@ module fitter #(
     assign phase_next = start ? ((op == OP_STEP || op == OP_CSTEP) ? PHASE_PREPARE : PHASE_IDLE) : phase_step;
 
     // The count restarts with every phase and stays at zero while idle.
-    assign step_count_next  = (phase_step != phase || phase == PHASE_IDLE) ? 6'd0 : phase_count + 6'd1;
+    assign count_up         = phase_count + 6'd1;
+    assign step_restart     = phase_step != phase || phase == PHASE_IDLE;
+    assign step_count_next  = step_restart ? 6'd0 : count_up;
     assign phase_count_next = start ? 6'd0 : step_count_next;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -659,6 +678,17 @@ module fitter #(
             phase_count <= '0;
         end else begin
             phase_count <= phase_count_next;
+        end
+    end
+
+    // A copy of phase_count + 1 for the operand selects. Its 1,000 loads pull
+    // it beside the P registers, which the placer keeps by the register file,
+    // 550 um from phase_count.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_count <= 6'd1;
+        end else begin
+            select_count <= phase_count_next + 6'd1;
         end
     end
 
@@ -685,8 +715,10 @@ module fitter #(
     // operand selects of the units do not wait for the loop's start.
     assign step_issue = phase_main;
 
+    assign step_delta_next = phase_step == PHASE_DELTA;
+
     always_comb begin
-        if (phase_step == PHASE_DELTA) begin
+        if (step_delta_next) begin
             step_tap_next  = step_count_next[2:1];
             step_half_next = step_count_next[0];
             step_j_next    = 2'd0;
