@@ -27,6 +27,17 @@ estimate_parasitics -placement
 report_slack "after the tree"
 
 # ================================================================
+# Enable nets
+# ================================================================
+
+# The clock gate copies of cts.tcl share each gate's enable and test
+# enable, which adds about 3,000 loads to those nets after placement
+# buffered them.
+repair_design -match_cell_footprint
+estimate_parasitics -placement
+report_slack "after repair_design"
+
+# ================================================================
 # Setup, then hold at both corners
 # ================================================================
 
