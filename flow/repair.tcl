@@ -211,11 +211,19 @@ proc legalize_changed_cells {masters} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    # A changed cell can find no free site within reach when its
+    # neighbours are held (run 17: three of spectra's read-data registers
+    # beside its pins, DPL-0036); every cell is then legalized.
+    set held [expr {![catch {detailed_placement} message]}]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    utl::info FLW 969 "[llength $locked] unchanged cells held in place during legalization"
+    if {$held} {
+        utl::info FLW 969 "[llength $locked] unchanged cells held in place during legalization"
+    } else {
+        utl::warn FLW 972 "legalization with unchanged cells held failed ($message), every cell legalized"
+        detailed_placement
+    }
 }
 
 # Legalizes the changed cells again under placement blockages over the
