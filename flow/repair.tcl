@@ -201,29 +201,60 @@ proc report_changed_cells {label masters} {
 # Detailed placement that moves only the cells added or resized since
 # masters was taken; every other placed cell is locked meanwhile, so
 # that legalization shifts no neighbours and reroutes few nets.
+#
+# A changed cell can find no free site within reach when its neighbours
+# are held (runs 15 and 17: three of spectra's read-data registers
+# beside its pins, DPL-0036). The unchanged cells within about 20 um of
+# a changed cell are then released as well, and only if that fails too
+# is every cell legalized (run 18 moved cells up to 328 um so).
 proc legalize_changed_cells {masters} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
+    set block [ord::get_db_block]
+    set bin   [expr {20 * [$block getDbUnitsPerMicron]}]
+    set unchanged {}
+    set changed_bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            lappend unchanged $inst
+        } else {
+            lassign [$inst getLocation] x y
+            dict set changed_bins [list [expr {$x / $bin}] [expr {$y / $bin}]] 1
+        }
+    }
+
+    foreach release_near {0 1} {
+        set locked {}
+        foreach inst $unchanged {
+            if {$release_near} {
+                lassign [$inst getLocation] x y
+                set column [expr {$x / $bin}]
+                set row    [expr {$y / $bin}]
+                set near 0
+                foreach dx {-1 0 1} {
+                    foreach dy {-1 0 1} {
+                        if {[dict exists $changed_bins [list [expr {$column + $dx}] [expr {$row + $dy}]]]} {
+                            set near 1
+                        }
+                    }
+                }
+                if {$near} continue
+            }
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+        set legal [expr {![catch {detailed_placement} message]}]
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        if {$legal} {
+            utl::info FLW 969 "[llength $locked] unchanged cells held in place during legalization"
+            return
+        }
+        utl::warn FLW 972 "legalization with [llength $locked] unchanged cells held failed ($message)"
     }
-    # A changed cell can find no free site within reach when its
-    # neighbours are held (run 17: three of spectra's read-data registers
-    # beside its pins, DPL-0036); every cell is then legalized.
-    set held [expr {![catch {detailed_placement} message]}]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$held} {
-        utl::info FLW 969 "[llength $locked] unchanged cells held in place during legalization"
-    } else {
-        utl::warn FLW 972 "legalization with unchanged cells held failed ($message), every cell legalized"
-        detailed_placement
-    }
+    utl::warn FLW 985 "every cell legalized"
+    detailed_placement
 }
 
 # Legalizes the changed cells again under placement blockages over the
