@@ -8,11 +8,6 @@ source $flow_dir/tree_trim.tcl
 source $flow_dir/tree_balance.tcl
 source $flow_dir/sram_clocks.tcl
 
-# The tree fixes' buffers are legalized ahead of the repairs, so that the
-# legalization after them can hold every other cell in place.
-detailed_placement
-set masters [cell_masters]
-
 # ================================================================
 # Constraints with the built tree
 # ================================================================
@@ -51,11 +46,7 @@ report_slack "after setup repair"
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 
-# Only the new and resized cells move. With every cell free, the 716
-# hold buffers of run 18 displaced cells up to 326 um and took setup
-# from -0.078 to -0.485 ns, and run 19 lost 1.8 ns on the fitter's
-# operand select in the same way.
-legalize_changed_cells $masters
+detailed_placement
 optimize_mirroring
 utl::info FLW 931 "placement violations after repair: [check_placement -verbose]"
 estimate_parasitics -placement
