@@ -19,18 +19,21 @@ placement and core clock tree). The block is **not signed off**: the open items,
 
 ## Status
 
-The RTL was frozen at commit a744192 (`rtl/`, FIT_MACS = 2). One change followed, with its reason from sign-off: the
-core reset synchronizer's first stage now feeds one second stage, whose twelve release copies follow it (run 4's
-crossings check; commit 3b7133c), so the core reset ends three core cycles after release. The outline is fixed in the
-flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section 7.1).
+The RTL was frozen at commit a744192 (`rtl/`, FIT_MACS = 2). Two changes followed, each with its reason from sign-off:
+the core reset synchronizer's first stage now feeds one second stage, whose twelve release copies follow it (run 4's
+crossings check; commit 3b7133c), so the core reset ends three core cycles after release; and the fitter's operand
+selects hang on `select_count`, a copy of its step count that its loads pull beside the P registers (run 10's worst
+path; commit 64992ad). The outline is fixed in the flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by
+1,803.06 um (doc/plan.rst, section 7.1).
 
-Release 1.1 (below) is run 10, `make signoff` on the current RTL, flow and ECO stage. Runs 11 and 12 (`runs/runs.rst`,
-sections 11 and 12) tried RTL changes at the cause of run 10's failing paths: they met setup at placement (+0.051 ns with
-ideal clocks), but after the tree the fitter's P-entry select read -1.30 ns, because the P registers lie 550 um from the
-fitter's count, and global route overflowed. Those changes were taken back (commit 82c3f58). Runs 13 and 14 (section 13)
-put the fitter's operand selects on a copy of the count beside the P registers: the block came within 0.1 ns after the
-tree for the first time, but after the ECO stage it read -0.653 ns, the engine's stage 3 now the worst, so that trial
-is kept only as `runs/run14_rtl.patch`.
+Release 1.1 (below) is run 10, `make signoff` at commit 939408c. Runs 11 to 14 (`runs/runs.rst`, sections 11 to 13)
+tried RTL changes at the cause of its failing paths and found that synthesis turned the datapath's prefix adders into
+ripple chains. Since commit c95a7ef the flow maps those carry networks as Brent-Kung trees in an ABC pass of their own,
+which keeps their depth (section 14). Run 18, `make signoff` with that synthesis, the fitter's `select_count` and the
+tree and global-route fixes of commits 7cbaa31 and 6a95c3b, has no butterfly, fitter product or dH divider path among its
+failing ones any more, but it reads -0.824 ns (the register file's read select) and misses hold by 0.357 ns after its ECO stage, so release 1.1
+stays the release. The flow at the head of `main` is run 18's with one fix to a fallback of the global-route stage
+(commit e4dfb2f).
 
 ## Targets and measured results
 
@@ -60,7 +63,8 @@ recursion would be 3,418 cycles (unit-bench estimate), over the limit, so FIT_MA
 customer's cell estimate is exceeded by the arithmetic that the specification fixes, on a kit without adder cells.
 
 Runs 11 to 14 gave these figures with RTL that is not in `rtl/`: runs 11 and 12 with commits c512cf9 and 6daf210, now
-taken back, and runs 13 and 14 with the trial RTL of `runs/run14_rtl.patch` (run 13 without its split dH sum).
+taken back, and runs 13 and 14 with the trial RTL of `runs/run14_rtl.patch` (run 13 without its split dH sum), whose fitter
+part is in `rtl/` since commit 64992ad.
 
 | Figure | Run 11 | Run 12 | Run 13 | Run 14 |
 |---|---|---|---|---|
@@ -69,6 +73,19 @@ taken back, and runs 13 and 14 with the trial RTL of `runs/run14_rtl.patch` (run
 | Setup after the tree | -0.569 ns | -1.304 ns | -0.761 ns | -0.101 ns |
 | Global route | -1.389 ns after repair; stopped in antenna repair (fixed by commit dba5266) | stopped with 24 overflows | -1.539 ns after repair | -1.954 ns after antenna repair, no overflow |
 | Routed, then after the ECO stage (sign-off slack) | | | | -1.244 ns, then -0.653 ns on 96 endpoints (electrical and clocks pass) |
+
+Runs 15 to 20 (`runs/runs.rst`, section 14) map the carry networks apart; runs 19 and 20 carry changes that were taken
+back or kept as a patch (`runs/run19_rtl.patch`, commit 6b07c43).
+
+| Figure | Run 15 | Run 16 | Run 18 | Run 19 | Run 20 |
+|---|---|---|---|---|---|
+| Commit | 64992ad | c95a7ef (RTL of release 1.1) | 6a95c3b | 2b2a733 | e4dfb2f |
+| Cell area at synthesis, starting utilization | 1,330,576 um2, 53.98% | 1,324,888 um2, 53.83% | as run 15 | 1,331,501 um2, 54.004% (over the check) | as run 15 |
+| Setup at placement, ideal clocks | +0.033 ns | +0.023 ns | as run 15 | +0.066 ns | as run 15 |
+| Setup after the tree | -0.704 ns | -0.600 ns | -0.485 ns | -1.803 ns | -0.884 ns |
+| Global route | stopped (DPL-0036) | stopped by hand | -1.392 ns, no overflow | stopped by hand | -1.708 ns, no overflow |
+| Routed (ECO stage's first timing) | | | -1.303 ns | | -2.135 ns |
+| After the ECO stage (sign-off slack) | | | -0.824 ns on 41 endpoints, hold -0.357 ns | | |
 
 
 ## Release 1.1
