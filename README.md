@@ -103,7 +103,8 @@ release bars allow nothing open. These items are open, each with its figure and 
 
 - setup: -0.522 ns at the slow corner on 47 endpoints (the fitter's operand select, the estimator's |X|^2 term and the
   stage-3 butterfly); best figure -0.430 ns in run 6;
-- rtl: a fault of the sign-off command's register matching (equivalence to the synthesized netlist stands in).
+- rtl: a fault of the sign-off command's register matching on run 10's netlist (equivalence to the synthesized netlist
+  stands in). The check passes on run 18's final netlist (6 of 6), so the item is no longer in `signoff/pending`.
 
 Release 1.0 (commit 0c826f4, run 9) also had one internal net over its slew limit, which release 1.1 repairs.
 
