@@ -85,7 +85,7 @@ back or kept as a patch (`runs/run19_rtl.patch`, commit 6b07c43).
 | Setup after the tree | -0.704 ns | -0.600 ns | -0.485 ns | -1.803 ns | -0.884 ns |
 | Global route | stopped (DPL-0036) | stopped by hand | -1.392 ns, no overflow | stopped by hand | -1.708 ns, no overflow |
 | Routed (ECO stage's first timing) | | | -1.303 ns | | -2.135 ns |
-| After the ECO stage (sign-off slack) | | | -0.824 ns on 41 endpoints, hold -0.357 ns | | |
+| After the ECO stage | | | -0.824 ns on 41 endpoints, hold -0.357 ns (sign-off slack) | | -2.016 ns, hold -0.151 ns (ECO stage's timing) |
 
 
 ## Release 1.1
