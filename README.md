@@ -30,10 +30,10 @@ Release 1.1 (below) is run 10, `make signoff` at commit 939408c. Runs 11 to 14 (
 tried RTL changes at the cause of its failing paths and found that synthesis turned the datapath's prefix adders into
 ripple chains. Since commit c95a7ef the flow maps those carry networks as Brent-Kung trees in an ABC pass of their own,
 which keeps their depth (section 14). Run 18, `make signoff` with that synthesis, the fitter's `select_count` and the
-tree and global-route fixes of commits 7cbaa31 and 6a95c3b, has no butterfly, fitter product or dH divider path among its
-failing ones any more, but it reads -0.824 ns (the register file's read select) and misses hold by 0.357 ns after its ECO stage, so release 1.1
-stays the release. The flow at the head of `main` is run 18's with one fix to a fallback of the global-route stage
-(commit e4dfb2f).
+tree and global-route fixes of commits 7cbaa31 and 6a95c3b, has no butterfly, fitter product or dH divider path among
+its failing ones any more, but it reads -0.824 ns (the register file's read select), misses hold by 0.357 ns after its
+ECO stage and misses the core clock's skew (0.870 ns), so release 1.1 stays the release. The flow at the head of `main`
+is run 18's with one fix to a fallback of the global-route stage (commit e4dfb2f).
 
 ## Targets and measured results
 
@@ -86,6 +86,7 @@ back or kept as a patch (`runs/run19_rtl.patch`, commit 6b07c43).
 | Global route | stopped (DPL-0036) | stopped by hand | -1.392 ns, no overflow | stopped by hand | -1.708 ns, no overflow |
 | Routed (ECO stage's first timing) | | | -1.303 ns | | -2.135 ns |
 | After the ECO stage | | | -0.824 ns on 41 endpoints, hold -0.357 ns (sign-off slack) | | -2.016 ns, hold -0.151 ns (ECO stage's timing) |
+| Sign-off command, project checks | | | SIGNOFF FAIL, 28 passed (DRC, LVS, rtl among them); core_clk 2.660 ns, skew 0.870 ns (missed) | | |
 
 
 ## Release 1.1
