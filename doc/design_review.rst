@@ -32,7 +32,7 @@ named by their plusarg, and section numbers refer to the Sobralia-SIC Plan.
      - Serious
      - t0 is the cycle of the window's last accepted residual sample, and the delay ends at the first output-path read
        of the complete new weights or at the tap strobe. D and CANC_OFFSET fix the window's phase, and the projection
-       reads no weights. FIT_MACS is 2, because at 1 the weights come into use one hop too late (section 6.3).
+       reads no weights. FIT_MACS is 2, because at 1 the weights come into use two hops too late (section 6.3).
      - ``+test=workload``, ``+test=workload_far`` (recursion_cycles against 3,400)
    * - R2
      - Samples arrived while the engine read the same single-port window, so samples were lost or the conflict assertion

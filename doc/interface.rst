@@ -107,7 +107,7 @@ two octets of one word are two consecutive samples, the earlier in bits [19:10].
 -----------------
 
 Each lane runs in its own lane_clkN domain. The recovered word boundary is arbitrary, so the receiver searches the last 40
-received bits for the K28.5 comma (either disparity) at all 20 bit offsets and locks the offset at which it finds one.
+received bits for the K28.5 code group (0011111010 or 1100000101) at all 20 bit offsets and locks the offset at which it finds one.
 Its states are listed below.
 
 =============  ===================================================================================================
@@ -167,7 +167,8 @@ whose count from release, taken modulo 55, is 0, 6, 13, 20, 27, 34, 41 or 48. If
 lane became active another lane is still inactive or empty, that lane is late: STATUS.late_lane is set, the link is not
 released, and it waits for a new ILAS on every lane as after a stop. Waiting for a later phase would overflow the earliest
 lane's buffer and move the latency by a multiframe. Firmware sets RELEASE so that every lane has arrived before it and the
-earliest has buffered no more than 12 words.
+earliest has buffered no more than 12 words. The block has no SYNC~ output, so firmware has the transmitter send CGS and a
+new ILAS after a stop or a late lane, which STATUS shows.
 
 While ILAS words are read, no sample is produced. Each read DATA word gives two samples. The link stops (no more samples)
 when a lane becomes inactive, when a lane reset or the core reset is asserted, when a buffer underflows, when
@@ -203,7 +204,8 @@ While the link is stopped no reference sample is written, no loop starts, and th
 A hop is 880 cycles, eight multiframes. A three-bit multiframe index counts the wraps of the multiframe counter and is set
 to 0 by a ``lane_sysref`` pulse that moves the phase. The hop cycle is 110 times the index plus the counter. Hops run from
 the first hop cycle 0 after the memory clear that follows the core reset (section 7), whether or not the link runs. A
-phase change lets the frames already started complete, and the next hop starts at the next hop cycle 0.
+phase change lets the frames already started complete, and the next hop starts at the next hop cycle 0. The cancellation
+strobes and samples of the two hops after a pulse that moves the phase are free.
 
 4.2 Transform arithmetic
 ------------------------
@@ -277,7 +279,8 @@ alternate from hop to hop. The output cadence is eight strobes in every 55 cycle
 counter, taken modulo 55, is 2, 9, 16, 23, 30, 37, 44 or 51. The block of frame 3 of hop h is sent at the 128 cadence strobes
 that start with the first strobe at or after hop cycle CANC_OFFSET of hop h + 1, sample 128 first. CANC_OFFSET must be at
 least 400, so that the block is complete before it is sent, and a smaller value acts as 400. While
-CONTROL.canc_enable is 0 the samples are sent as 0. A value above 879 acts as 879. The latency from a reference sample to the cancellation sample made
+CONTROL.canc_enable is 0 the samples are sent as 0. A value above 879 acts as 879. After a write to CANC_OFFSET the
+strobes and samples are free until the second block start after it, and later blocks start at the new offset. The latency from a reference sample to the cancellation sample made
 from it is therefore fixed by CANC_OFFSET and the release phase.
 
 5 Adaptation Loop
@@ -295,13 +298,16 @@ the first COMMIT.
 5.2 One loop
 ------------
 
-While CONTROL.adapt_enable is 1 loops run one after the other. A loop runs as follows.
+While CONTROL.adapt_enable is 1 loops run one after the other. When adapt_enable is cleared, the loop in progress
+completes and no further loop starts. A loop runs as follows.
 
 1. Start. The loop takes the settings (section 5.1). If THETA changes, a fold runs first (section 5.4). Then, if THETA, P
    or DELTA changed, or if LOOPS is a multiple of 16 (the first loop after a core reset included), a correction runs
-   (section 5.4).
+   (section 5.4). The first loop after a core reset compares its settings with the reset values, so a THETA other than 0
+   runs a fold first.
 2. Reference hop h. It is the first hop that starts at least SETTLE hops after the last change of weights or taps (the
-   in-use point of the previous loop, or the apply of this loop's fold or correction). Its frame 1 writes X\ :sub:`h`\ [k] into the low half of ref_bins.
+   in-use point of the previous loop, or of the weights of this loop's fold or correction, which is the first output-path
+   read of hop m + 1). Its frame 1 writes X\ :sub:`h`\ [k] into the low half of ref_bins.
 3. Residual hop c = h + D (a D of 0 acts as 1). Residual capture into res_window, which runs between loops, stops at the snapshot of frame 2 of
    hop c. The cycle in which the last residual sample of that window was accepted at the port is t0. The frame's output
    E\ :sub:`c`\ [k] is written to res_window at address k.
@@ -313,8 +319,7 @@ While CONTROL.adapt_enable is 1 loops run one after the other. A loop runs as fo
    * The spectra word holds {Sxe.re[19:0], Sxe.im[19:0], Sxx[23:0]}.
 
    The reference energy of the loop is the sum of rs(Pxx, 15, 32) over all bins. If it is below ENERGY_MIN the loop ends
-   here without a change of weights or taps. Such a loop counts in LOOPS, leaves RECURSION as it was, and the next loop's
-   SETTLE counts from the end of its estimator.
+   here. Such a loop changes no weights or taps, counts in LOOPS and leaves RECURSION as it was.
 5. Update dH. dH[k] = 0 where Sxx < SXX_FLOOR. Otherwise dH[k] = rs(Sxe G, 15) per part, with the gain
    G = rs(MU R, 15, 25) and R = floor(2\ :sup:`31` / Sxx), which fits in 24 bits because SXX_FLOOR is at least 256 (a
    smaller SXX_FLOOR acts as 256). dH is in Q2.13 and equals MU / 65536 times Sxe / Sxx, so MU is the loop's step as an
@@ -359,9 +364,9 @@ It computes g\ :sub:`t` = rs(sum over k of conj(A[k, t]) W[k], 14, 24) - rs(DELT
 da = rs(P g, 18) as in step 7, dW[k] = -rs(sum over t of A[k, t] da\ :sub:`t`, 14) and a' = sat16(a + da).
 
 Both are atomic for the output, because their change is as large as the taps' whole share of the leakage. dW is first
-written to res_window, with residual capture paused. The taps change to a' with ``acan_strobe`` at the ``dac_valid`` of the
-first reference sample after the start of frame 1 of a hop m (in the cycle after frame 1's last read if the link is
-stopped). In the gap after the output path's weight reads of hop m, every weight is updated as W[k] = sat16(W[k] + dW[k]),
+written to res_window, with residual capture paused. The taps change to a' with ``acan_strobe`` in the cycle after the
+``dac_valid`` of the first reference sample written after frame 1's snapshot in a hop m (in the cycle after frame 1's last
+read if the link is stopped). A sample written at hop cycle 0 belongs to frame 1's window, so it is not that sample. In the gap after the output path's weight reads of hop m, every weight is updated as W[k] = sat16(W[k] + dW[k]),
 so that frame 1 of hop m + 1, which holds the first block sent with the new taps, is the first to read the new weights.
 Hop m is the first hop that starts after dW is complete. Residual capture resumes after the update.
 
@@ -433,9 +438,10 @@ is synchronized to the domain's clock in two stages, so the reset of a lane or t
 after the port's release. The core reset passes one more register stage, which copies it to the regions of the block, so
 it ends three core cycles after the release of ``core_rst_n``. At each crossing the receiving side is also cleared by the sending domain's reset, whose assertion and
 release both pass a two-stage synchronizer of the receiving clock and act as a synchronous clear. The sending side holds
-its Gray pointer, request and payload registers for a while after its reset asserts (two cycles in a lane or the ring
-domain, 48 cycles in the core domain), so that the receiving side has stopped before they change. The minimum lengths
-cover that hold and the receiving side's synchronizer.
+its Gray pointer, request and payload registers for a while after its reset asserts, so that the receiving side has
+stopped before they change. A lane or the ring clears them on the third edge of its clock after the assertion, up to
+three of its cycles later, and the core after 48 cycles. The minimum lengths cover that clear, the crossing's wires and
+the receiving side's synchronizer (Sobralia-SIC Plan, section 2.2).
 
 The effect of each reset alone, and its minimum length, are given below.
 
@@ -445,10 +451,12 @@ Reset            Minimum   Effect of this reset alone
 ``core_rst_n``   500 ns    clears the core: link stopped, registers to their reset values, loops stopped. After the
                            release the block clears weights, spectra and taps (256 cycles) before the first hop.
                            The lane and ring sides of the crossings are cleared too. Lanes keep their receiver
-                           state, and the link waits for a new ILAS on every lane (section 3.4).
-``laneN_rst_n``  150 ns    lane N to SEARCH, its pointers and error count cleared. The link stops, the DAC path and
+                           state, and the link waits for a new ILAS on every lane (section 3.4). The lanes' error
+                           counts (LANE_ERRn) are cleared too. A request for this node whose response has not begun
+                           when ``core_rst_n`` asserts is lost, with no response.
+``laneN_rst_n``  200 ns    lane N to SEARCH, its pointers and error count cleared. The link stops, the DAC path and
                            reference are muted, and the link waits for a new release.
-``ring_rst_n``   300 ns    ring node idle, a packet in progress lost. A request already passed to the core either
+``ring_rst_n``   400 ns    ring node idle, a packet in progress lost. A request already passed to the core either
                            completes or is not executed, never executed in part. Registers keep their values.
 ===============  ========  ======================================================================================
 

@@ -64,22 +64,30 @@ core reset reaches its twelve regions through one more register stage: twelve re
 that it clears, all take the synchronizer's second stage, so they release together one cycle after it. At
 every crossing the receiving side is also cleared by the sending domain's reset, which passes a two-stage synchronizer
 of the receiving clock and acts as a synchronous clear. The sending side holds its Gray pointers, request and payload
-registers after its reset asserts, so that the receiving side has stopped before they change. A two-stage synchronizer
-passes an edge within three cycles of its clock, and the minimum lengths below are derived from that.
+registers after its reset asserts, so that the receiving side has stopped before they change. A lane or the ring clears
+them on the third edge of its own clock after the assertion (two stages of ``clear_sync``, then the clearing edge), so
+two to three of its cycles later, and the core after 48 cycles. A two-stage synchronizer passes an edge within three
+cycles of its clock.
 
-==============  ===================  =======================================  ===========
-Reset           Sender hold          Slowest receiving synchronizer           Minimum
-==============  ===================  =======================================  ===========
-laneN_rst_n     2 lane cycles        core, 3 cycles (22 ns)                   150 ns
-                (100 ns)
-ring_rst_n      2 ring cycles        core, 3 cycles (22 ns)                   300 ns
-                (200 ns)
-core_rst_n      48 core cycles       ring, 3 cycles (300 ns)                  500 ns
-                (349 ns)
-==============  ===================  =======================================  ===========
+Two conditions set the minimum lengths. The earliest clear must come after the receiving side's synchronizer has
+passed the assertion, so that the receiver has stopped. The receiving side unmasks two of its cycles after the release,
+so the latest clear must reach its synchronizer's input, across the crossing's 5.0 ns bound, at least one receiving
+cycle before the release, or the receiver unmasks on the values of before the clear. The minimum is the latest clear,
+the 5.0 ns bound and one receiving cycle, rounded up.
 
-Every hold is longer than its slowest receiver's synchronizer, and every minimum covers the hold and at least one more
-cycle of the domain's own clock. The effect of each reset alone is specified in the interface specification, section 7.
+==============  ===================  ===================  ==========================  ==========  =========
+Reset           Earliest clear       Latest clear         Slowest receiver            Sum         Minimum
+==============  ===================  ===================  ==========================  ==========  =========
+laneN_rst_n     2 lane cycles        3 lane cycles        core, 3 cycles (22 ns)      162.3 ns    200 ns
+                (100 ns)             (150 ns)
+ring_rst_n      2 ring cycles        3 ring cycles        core, 3 cycles (22 ns)      312.3 ns    400 ns
+                (200 ns)             (300 ns)
+core_rst_n      48 core cycles       48 core cycles       ring, 3 cycles (300 ns)     454.1 ns    500 ns
+                (349 ns)             (349 ns)
+==============  ===================  ===================  ==========================  ==========  =========
+
+The sum is the latest clear, 5.0 ns and one cycle of the slowest receiver, and every earliest clear is later than the
+slowest receiver's three cycles. The effect of each reset alone is specified in the interface specification, section 7.
 After a core reset the weights, spectra and taps are cleared in 256 cycles before the first hop.
 
 2.3 Modes
@@ -214,8 +222,8 @@ The taps change about one hop before the weights are in use. A regular step is s
 
 A fold or a correction changes the taps' whole share of the leakage, so it is applied to the output at once. It is
 computed into res_window with residual capture paused, which takes 512 cycles for g and 512 for dW at FIT_MACS = 2. The
-taps are strobed at the ``dac_valid`` of the first reference sample after the start of frame 1 of hop m, and every
-weight is rewritten in the gap after hop m's output-path reads. Capture is paused, so s2 is 0 and the gap is 624 cycles.
+taps are strobed in the cycle after the ``dac_valid`` of the first reference sample written after frame 1's snapshot in
+hop m, and every weight is rewritten in the gap after hop m's output-path reads. Capture is paused, so s2 is 0 and the gap is 624 cycles.
 The update needs 512 weight accesses (a read and a write per bin), which leaves 112 cycles less the update's pipeline
 latency. The first block made with the new taps is frame 1 of hop m + 1, and it is also the first to read the new
 weights. A fold or a correction runs between loops and is not part of the recursion delay.
@@ -251,12 +259,13 @@ hop c + 2. With s2 = 22 that leaves about 541 - (Lx - Lw) - Le - Lf - Ls - Lr cy
 is 888 - Lw - a cycles. Without a fold or correction a loop repeats every 4 + SETTLE + D hops, seven at the reset
 values.
 
-At FIT_MACS = 1 the projection takes 1,024 cycles and cannot end before the last E write plus 1,024, which is hop cycle
-31 + s1 + s2 + Lx + Le of hop c + 2. The reconstruction then needs 1,024 free weight cycles. Before the output reads of
-hop c + 3 only 849 + Lw - Lx - Le - 2 s2 of them remain, fewer than 1,024 because Lw is shorter than Lx. The new weights
-come into use in hop c + 4, and R = 3,392 + Lw + a misses the limit. This holds for any estimator schedule, because the
-bound rests on the projection alone. The requirements' figure of 1,350 + 2,048 / FIT_MACS (3,398 at 1) does not count
-the wait for the first read of a hop.
+At FIT_MACS = 1 the projection reads every updated bin of the spectra again, at most one bin every four cycles and only
+in the read slots that the update leaves free, so it ends well after the estimator. The step follows it, and the
+reconstruction's 1,024 weight cycles (four per bin on one unit) then run around the output reads of hops c + 3 and
+c + 4. Both of those hops read a mix of old and new weights, and the new set is in use from hop c + 5, so R =
+4,272 + Lw + a, about 4,300 cycles, which misses the limit by about 900. The requirements' figure of
+1,350 + 2,048 / FIT_MACS (3,398 at 1) counts neither the wait for the free spectra slots nor the wait for the first read
+of a hop.
 
 7 Floorplan
 ===========

@@ -53,8 +53,8 @@ module sobralia_tb;
     localparam logic [31:0] STATUS_STICKY      = 32'h0000_FFFE;
 
     localparam real CORE_RESET_NS = 500.0;
-    localparam real LANE_RESET_NS = 150.0;
-    localparam real RING_RESET_NS = 300.0;
+    localparam real LANE_RESET_NS = 200.0;
+    localparam real RING_RESET_NS = 400.0;
 
     // ------------------------------------------------------------
     // Ports and models

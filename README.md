@@ -59,8 +59,9 @@ otherwise.
 | Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 5 ps | run 10, `make model-check` |
 | Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis (RTL of release 1.1) |
 
-At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but the
-recursion would be 3,418 cycles (unit-bench estimate), over the limit, so FIT_MACS = 2 is used. The
+At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but a loop's
+new weights would come into use only in hop c + 5, about 4,300 cycles after t0 (4,272 + Lw + a, Sobralia-SIC Plan,
+section 6.3), over the limit, so FIT_MACS = 2 is used. The
 customer's cell estimate is exceeded by the arithmetic that the specification fixes, on a kit without adder cells.
 
 Runs 11 to 14 gave these figures with RTL that is not in `rtl/`: runs 11 and 12 with commits c512cf9 and 6daf210, now
