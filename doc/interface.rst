@@ -71,9 +71,9 @@ and ``dac_i``, ``dac_q`` hold that sample in the same cycle. While the link is s
 rising edge at the block's pins. ``res_valid`` marks one residual sample in ``res_i``, ``res_q``. The receive path delivers at most one sample in any six
 consecutive cycles, at 20 Msps on average. A sample that comes while capture is paused (section 5.2) is not stored.
 
-``canc_valid`` is high for one cycle eight times in every 55 cycles, at the output cadence of section 4.6, from the start of the
-first output block (section 4.6) onwards, and ``canc_i``, ``canc_q`` hold the sample in the same cycle. Before that
-``canc_valid`` is low.
+``canc_valid`` is high for one cycle eight times in every 55 cycles, at the output cadence of section 4.6, from the first
+strobe of the first output block (section 4.6) onwards, and ``canc_i``, ``canc_q`` hold the sample in the same cycle. Before
+that strobe ``canc_valid`` is low, also at the earlier cadence strobes and whether or not the link runs.
 
 ``acan_tap0`` to ``acan_tap3`` hold the tap words. Each word is ``{re[9:0], im[9:0]}``, signed, with a value of
 word / 128 (a full scale of plus and minus four). ``acan_strobe`` is high for one cycle in the cycle in which any tap
@@ -275,10 +275,11 @@ X[k] is written to the low half in the same write.
 The time samples 128 to 255 of frame 3 are the output block. They are stored in out_buf, in one of two halves that
 alternate from hop to hop. The output cadence is eight strobes in every 55 cycles, in the cycles in which the multiframe
 counter, taken modulo 55, is 2, 9, 16, 23, 30, 37, 44 or 51. The block of frame 3 of hop h is sent at the 128 cadence strobes
-that start with the first strobe at or after hop cycle CANC_OFFSET of hop h + 1, sample 128 first. CANC_OFFSET must be at
-least 400, so that the block is complete before it is sent, and a smaller value acts as 400. While
-CONTROL.canc_enable is 0 the samples are sent as 0. A value above 879 acts as 879. The latency from a reference sample to the cancellation sample made
-from it is therefore fixed by CANC_OFFSET and the release phase.
+that start with the first strobe at or after hop cycle CANC_OFFSET of hop h + 1, sample 128 first. The first output block
+is that of the first hop after the core reset (section 4.1). CANC_OFFSET must be at least 400, so that the block is
+complete before it is sent, and a smaller value acts as 400. A value above 879 acts as 879. While CONTROL.canc_enable is 0
+the samples are sent as 0. The latency from a reference sample to the cancellation sample made from it is therefore fixed
+by CANC_OFFSET and the release phase.
 
 5 Adaptation Loop
 =================

@@ -47,6 +47,7 @@ module out_stream (
     logic       armed;
     logic       armed_half;
     logic       block_start;
+    logic       output_started;
     logic       sending;
     logic       half;
     logic [6:0] index;
@@ -144,6 +145,15 @@ module out_stream (
         end
     end
 
+    // The stream starts with the first block
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            output_started <= 1'b0;
+        end else if (block_start) begin
+            output_started <= 1'b1;
+        end
+    end
+
     // Sample index
     assign read_enable = ahead && (block_start || sending);
 
@@ -184,7 +194,7 @@ module out_stream (
         end else begin
             ahead_pipe <= {ahead_pipe[0], ahead};
             read_pipe  <= {read_pipe[0], read_enable};
-            canc_valid <= ahead_pipe[1] && due && streaming;
+            canc_valid <= ahead_pipe[1] && due && output_started;
         end
     end
 
