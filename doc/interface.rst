@@ -194,6 +194,14 @@ second (2m+1)  6, 12, 19, 26, 33, 40, 47, 54
 The first sample of each word is the reference. It is written to the reference window in the cycle of its ``dac_valid``.
 While the link is stopped no reference sample is written, no loop starts, and the cancellation samples are sent as 0.
 
+The block counts the reference samples written since the last release. The count stops at 256, and a stop or a core reset
+clears it. A frame 1 window is fresh if the count has reached 256 at its snapshot (section 4.4), that is if the 256th
+reference sample since the release was written before the snapshot cycle. The output block of a hop is sent with its
+samples at 0 (``canc_valid`` still high at its strobes) unless the frame 1 window of that hop was fresh and the link has
+not stopped since that snapshot. No cancellation sample sent after a release is therefore computed from reference samples
+of before that release. After a release the first block that can carry nonzero samples is the block of the first hop
+whose frame 1 snapshot comes after the 256th reference sample written since the release.
+
 4 Transform Engine and Output
 =============================
 
@@ -278,8 +286,8 @@ counter, taken modulo 55, is 2, 9, 16, 23, 30, 37, 44 or 51. The block of frame 
 that start with the first strobe at or after hop cycle CANC_OFFSET of hop h + 1, sample 128 first. The first output block
 is that of the first hop after the core reset (section 4.1). CANC_OFFSET must be at least 400, so that the block is
 complete before it is sent, and a smaller value acts as 400. A value above 879 acts as 879. While CONTROL.canc_enable is 0
-the samples are sent as 0. The latency from a reference sample to the cancellation sample made from it is therefore fixed
-by CANC_OFFSET and the release phase.
+the samples are sent as 0, and so are those of a block whose frame 1 window was not fresh (section 3.5). The latency from
+a reference sample to the cancellation sample made from it is therefore fixed by CANC_OFFSET and the release phase.
 
 5 Adaptation Loop
 =================

@@ -16,6 +16,10 @@ module out_stream (
     input  logic [9:0]  canc_offset,
     input  logic        link_running,
 
+    // Frame 1 snapshot
+    input  logic        frame1_start,
+    input  logic        ref_fresh,
+
     // Engine output
     input  logic        fft_out_valid,
     input  logic [31:0] fft_out_data,
@@ -46,6 +50,10 @@ module out_stream (
     logic       streaming;
     logic       armed;
     logic       armed_half;
+    logic       hop_fresh;
+    logic       previous_fresh;
+    logic       armed_fresh;
+    logic       block_fresh;
     logic       block_start;
     logic       output_started;
     logic       sending;
@@ -145,6 +153,36 @@ module out_stream (
         end
     end
 
+    // Fresh blocks
+    // A block carries samples only if the frame 1 window of its hop was fresh and
+    // the link has run since that snapshot. The flag of hop h is taken at its
+    // snapshot, moves on at the snapshot of hop h + 1 and is held from the offset
+    // on, since the block of CANC_OFFSET 879 can start after the next snapshot.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hop_fresh      <= 1'b0;
+            previous_fresh <= 1'b0;
+            armed_fresh    <= 1'b0;
+            block_fresh    <= 1'b0;
+        end else if (!link_running) begin
+            hop_fresh      <= 1'b0;
+            previous_fresh <= 1'b0;
+            armed_fresh    <= 1'b0;
+            block_fresh    <= 1'b0;
+        end else begin
+            if (frame1_start) begin
+                hop_fresh      <= ref_fresh;
+                previous_fresh <= hop_fresh;
+            end
+            if (offset_hit && !block_start) begin
+                armed_fresh <= previous_fresh;
+            end
+            if (block_start) begin
+                block_fresh <= armed ? armed_fresh : previous_fresh;
+            end
+        end
+    end
+
     // The stream starts with the first block
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -209,7 +247,7 @@ module out_stream (
         if (!rst_n) begin
             canc_i <= '0;
             canc_q <= '0;
-        end else if (read_pipe[1] && canc_enable && link_running) begin
+        end else if (read_pipe[1] && canc_enable && link_running && block_fresh) begin
             canc_i <= out_buf_read_data[31:16];
             canc_q <= out_buf_read_data[15:0];
         end else begin

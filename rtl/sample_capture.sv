@@ -8,6 +8,7 @@ module sample_capture (
     input  logic        test_mode,
 
     // Samples
+    input  logic        link_running,
     input  logic        ref_valid,
     input  logic [31:0] ref_sample,
     input  logic        res_valid,
@@ -40,6 +41,7 @@ module sample_capture (
 
     // Loop timing
     output logic        ref_write,
+    output logic        ref_fresh,
     output logic [7:0]  res_age
 );
 
@@ -50,6 +52,8 @@ module sample_capture (
     logic [7:0]  ref_count;
     logic [7:0]  ref_next_addr;
     logic [7:0]  ref_read_addr;
+    logic [8:0]  fresh_count;
+    logic        fresh_load;
 
     logic        res_valid_q;
     logic        res_valid_stall;
@@ -84,6 +88,24 @@ module sample_capture (
             ref_pointer <= ref_pointer + 8'd1;
         end
     end
+
+    // Samples since the release
+    // The count stops at 256 and is cleared while the link is stopped. A frame 1
+    // whose first read finds it at 256 reads no sample of before the release.
+    assign fresh_load = link_running ? ref_valid && !fresh_count[8] : fresh_count != 9'd0;
+
+    gated_register #(
+        .WIDTH (9)
+    ) fresh_counter (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .test_mode (test_mode),
+        .load      (fresh_load),
+        .d         (link_running ? fresh_count + 9'd1 : 9'd0),
+        .q         (fresh_count)
+    );
+
+    assign ref_fresh = fresh_count[8];
 
     // Frame reads
     // A read waits while a sample is written. The first read takes the write pointer,

@@ -129,6 +129,7 @@ module sobralia #(
     logic [7:0]   capture_res_addr;
     logic [31:0]  capture_res_wdata;
     logic         ref_write;
+    logic         ref_fresh;
     logic [7:0]   res_age;
 
     // Transform engine
@@ -390,6 +391,7 @@ module sobralia #(
         .clk                (core_clk),
         .rst_n              (rst_n[RESET_CAPTURE]),
         .test_mode          (test_mode),
+        .link_running       (link_running),
         .ref_valid          (ref_valid),
         .ref_sample         (ref_sample),
         .res_valid          (res_valid),
@@ -414,6 +416,7 @@ module sobralia #(
         .capture_res_addr   (capture_res_addr),
         .capture_res_wdata  (capture_res_wdata),
         .ref_write          (ref_write),
+        .ref_fresh          (ref_fresh),
         .res_age            (res_age)
     );
 
@@ -564,6 +567,8 @@ module sobralia #(
         .canc_enable          (canc_enable),
         .canc_offset          (canc_offset),
         .link_running         (link_running),
+        .frame1_start         (frame1_start),
+        .ref_fresh            (ref_fresh),
         .fft_out_valid        (fft_out_valid),
         .fft_out_data         (fft_out_data),
         .fft_out_position     (fft_out_position),
