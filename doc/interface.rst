@@ -192,7 +192,7 @@ second (2m+1)  6, 12, 19, 26, 33, 40, 47, 54
 =============  ==========================================
 
 The first sample of each word is the reference. It is written to the reference window in the cycle of its ``dac_valid``.
-While the link is stopped no reference sample is written, no loop starts, and the cancellation samples are sent as 0.
+While the link is stopped no reference sample is written and the cancellation samples are sent as 0.
 
 The block counts the reference samples written since the last release. The count stops at 256, and a stop or a core reset
 clears it. A frame 1 window is fresh if the count has reached 256 at its snapshot (section 4.4), that is if the 256th
@@ -201,6 +201,14 @@ samples at 0 (``canc_valid`` still high at its strobes) unless the frame 1 windo
 not stopped since that snapshot. No cancellation sample sent after a release is therefore computed from reference samples
 of before that release. After a release the first block that can carry nonzero samples is the block of the first hop
 whose frame 1 snapshot comes after the 256th reference sample written since the release.
+
+A loop starts only while the link runs (STATUS.link_running), and its reference hop must have a fresh frame 1 window
+(section 5.2). A loop that has started when the link stops keeps to its steps. Its fold or correction and their apply
+complete. If it has not had its reference hop yet, it waits for the first hop after a new release that meets both the
+SETTLE rule and the fresh-window rule. If it is past its reference hop, it completes with its residual hop as usual, since
+its reference and the residual aligned with it were both taken while the transmitter ran. After that no loop starts until
+the link runs again, and LOOPS, the weights and the taps keep their values. A stop and a loop start that come within a few
+cycles of each other may take effect in either order, so that loop either does not start or starts and completes as above.
 
 4 Transform Engine and Output
 =============================
@@ -306,11 +314,13 @@ the first COMMIT.
 
 While CONTROL.adapt_enable is 1 loops run one after the other. A loop runs as follows.
 
-1. Start. The loop takes the settings (section 5.1). If THETA changes, a fold runs first (section 5.4). Then, if THETA, P
-   or DELTA changed, or if LOOPS is a multiple of 16 (the first loop after a core reset included), a correction runs
-   (section 5.4).
+1. Start. A loop starts only while the link runs (section 3.5), so a commit that is pending while the link is stopped
+   is taken only after the link runs again. The loop takes the settings (section 5.1). If THETA changes, a fold runs
+   first (section 5.4). Then, if THETA, P or DELTA changed, or if LOOPS is a multiple of 16 (the first loop after a core
+   reset included), a correction runs (section 5.4).
 2. Reference hop h. It is the first hop that starts at least SETTLE hops after the last change of weights or taps (the
-   in-use point of the previous loop, or the apply of this loop's fold or correction). Its frame 1 writes X\ :sub:`h`\ [k] into the low half of ref_bins.
+   in-use point of the previous loop, or the apply of this loop's fold or correction) and whose frame 1 window is fresh
+   (section 3.5). Its frame 1 writes X\ :sub:`h`\ [k] into the low half of ref_bins.
 3. Residual hop c = h + D (a D of 0 acts as 1). Residual capture into res_window, which runs between loops, stops at the snapshot of frame 2 of
    hop c. The cycle in which the last residual sample of that window was accepted at the port is t0. The frame's output
    E\ :sub:`c`\ [k] is written to res_window at address k.

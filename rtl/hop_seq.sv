@@ -21,6 +21,7 @@ module hop_seq (
     input  logic        res_release,
     output logic        frame1_start,
     output logic        frame1_done,
+    output logic        ref_hop_taken,
     output logic        res_snapshot,
     output logic        e_done,
     output logic        res_granted,
@@ -36,6 +37,7 @@ module hop_seq (
     input  logic        ref_read,
     input  logic        ref_read_first,
     input  logic        ref_read_last,
+    input  logic        ref_fresh,
     input  logic        res_read,
     input  logic        res_read_first,
     input  logic        res_read_last,
@@ -295,6 +297,17 @@ module hop_seq (
             frame1_done <= 1'b0;
         end else begin
             frame1_done <= ref_read_last;
+        end
+    end
+
+    // A marked hop becomes the loop's reference hop only if its frame 1 window holds
+    // no sample of before the last release. Otherwise its X write is overwritten
+    // by a later marked hop before the loop reads it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ref_hop_taken <= 1'b0;
+        end else begin
+            ref_hop_taken <= ref_read_first && ref_mark_now && ref_fresh;
         end
     end
 

@@ -12,6 +12,7 @@ module loop_seq (
     input  logic         hop_start,
     input  logic         frame1_start,
     input  logic         frame1_done,
+    input  logic         ref_hop_taken,
     input  logic         ref_write,
     input  logic         res_snapshot,
     input  logic [7:0]   res_age,
@@ -25,7 +26,8 @@ module loop_seq (
     output logic         res_claim,
     output logic         res_release,
 
-    // Register file
+    // Link and register file
+    input  logic         link_running,
     input  logic         adapt_enable,
     input  logic         commit_pending,
     input  logic [3:0]   set_d,
@@ -249,8 +251,10 @@ module loop_seq (
                         state      <= S_IDLE;
                     end
                 end
+
+                // A loop starts only while the link runs
                 S_IDLE: begin
-                    if (adapt_enable && (committed || commit_pending)) begin
+                    if (adapt_enable && (committed || commit_pending) && link_running) begin
                         state <= S_START;
                     end
                 end
@@ -350,9 +354,10 @@ module loop_seq (
                     end
                 end
 
-                // Reference hop h and residual hop c = h + D
+                // Reference hop h, the first marked hop with a fresh frame 1 window,
+                // and residual hop c = h + D
                 S_WAIT_REF: begin
-                    if (hop_start && ref_hop_mark) begin
+                    if (ref_hop_taken) begin
                         state <= S_WAIT_RES;
                     end
                 end
@@ -424,7 +429,8 @@ module loop_seq (
     // ------------------------------------------------------------
 
     // New weights are in use at the first output-path read after their last write.
-    // The reference hop is the first hop that starts at least SETTLE hops later.
+    // Every hop that starts at least SETTLE hops later is marked until one with a
+    // fresh frame 1 window is taken as the reference hop.
     assign in_use = use_pending && weights_read_start;
 
     always_ff @(posedge clk or negedge rst_n) begin

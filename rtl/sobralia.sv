@@ -106,6 +106,7 @@ module sobralia #(
     logic [9:0]   hop_span;
     logic         frame1_start;
     logic         frame1_done;
+    logic         ref_hop_taken;
     logic         res_snapshot;
     logic         e_done;
     logic         res_granted;
@@ -435,6 +436,7 @@ module sobralia #(
         .res_release          (res_release),
         .frame1_start         (frame1_start),
         .frame1_done          (frame1_done),
+        .ref_hop_taken        (ref_hop_taken),
         .res_snapshot         (res_snapshot),
         .e_done               (e_done),
         .res_granted          (res_granted),
@@ -448,6 +450,7 @@ module sobralia #(
         .ref_read             (ref_read),
         .ref_read_first       (ref_read_first),
         .ref_read_last        (ref_read_last),
+        .ref_fresh            (ref_fresh),
         .res_read             (res_read),
         .res_read_first       (res_read_first),
         .res_read_last        (res_read_last),
@@ -596,6 +599,7 @@ module sobralia #(
         .hop_start            (hop_start),
         .frame1_start         (frame1_start),
         .frame1_done          (frame1_done),
+        .ref_hop_taken        (ref_hop_taken),
         .ref_write            (ref_write),
         .res_snapshot         (res_snapshot),
         .res_age              (res_age),
@@ -608,6 +612,7 @@ module sobralia #(
         .res_hop_mark         (res_hop_mark),
         .res_claim            (res_claim),
         .res_release          (res_release),
+        .link_running         (link_running),
         .adapt_enable         (adapt_enable),
         .commit_pending       (commit_pending),
         .set_d                (set_d),
