@@ -71,9 +71,9 @@ and ``dac_i``, ``dac_q`` hold that sample in the same cycle. While the link is s
 rising edge at the block's pins. ``res_valid`` marks one residual sample in ``res_i``, ``res_q``. The receive path delivers at most one sample in any six
 consecutive cycles, at 20 Msps on average. A sample that comes while capture is paused (section 5.2) is not stored.
 
-``canc_valid`` is high for one cycle eight times in every 55 cycles, at the output cadence of section 4.6, from the start of the
-first output block (section 4.6) onwards, and ``canc_i``, ``canc_q`` hold the sample in the same cycle. Before that
-``canc_valid`` is low.
+``canc_valid`` is high for one cycle eight times in every 55 cycles, at the output cadence of section 4.6, from the first
+strobe of the first output block (section 4.6) onwards, and ``canc_i``, ``canc_q`` hold the sample in the same cycle. Before
+that strobe ``canc_valid`` is low, also at the earlier cadence strobes and whether or not the link runs.
 
 ``acan_tap0`` to ``acan_tap3`` hold the tap words. Each word is ``{re[9:0], im[9:0]}``, signed, with a value of
 word / 128 (a full scale of plus and minus four). ``acan_strobe`` is high for one cycle in the cycle in which any tap
@@ -193,7 +193,23 @@ second (2m+1)  6, 12, 19, 26, 33, 40, 47, 54
 =============  ==========================================
 
 The first sample of each word is the reference. It is written to the reference window in the cycle of its ``dac_valid``.
-While the link is stopped no reference sample is written, no loop starts, and the cancellation samples are sent as 0.
+While the link is stopped no reference sample is written and the cancellation samples are sent as 0.
+
+The block counts the reference samples written since the last release. The count stops at 256, and a stop or a core reset
+clears it. A frame 1 window is fresh if the count has reached 256 at its snapshot (section 4.4), that is if the 256th
+reference sample since the release was written before the snapshot cycle. The output block of a hop is sent with its
+samples at 0 (``canc_valid`` still high at its strobes) unless the frame 1 window of that hop was fresh and the link has
+not stopped since that snapshot. No cancellation sample sent after a release is therefore computed from reference samples
+of before that release. After a release the first block that can carry nonzero samples is the block of the first hop
+whose frame 1 snapshot comes after the 256th reference sample written since the release.
+
+A loop starts only while the link runs (STATUS.link_running), and its reference hop must have a fresh frame 1 window
+(section 5.2). A loop that has started when the link stops keeps to its steps. Its fold or correction and their apply
+complete. If it has not had its reference hop yet, it waits for the first hop after a new release that meets both the
+SETTLE rule and the fresh-window rule. If it is past its reference hop, it completes with its residual hop as usual, since
+its reference and the residual aligned with it were both taken while the transmitter ran. After that no loop starts until
+the link runs again, and LOOPS, the weights and the taps keep their values. A stop and a loop start that come within a few
+cycles of each other may take effect in either order, so that loop either does not start or starts and completes as above.
 
 4 Transform Engine and Output
 =============================
@@ -277,11 +293,13 @@ X[k] is written to the low half in the same write.
 The time samples 128 to 255 of frame 3 are the output block. They are stored in out_buf, in one of two halves that
 alternate from hop to hop. The output cadence is eight strobes in every 55 cycles, in the cycles in which the multiframe
 counter, taken modulo 55, is 2, 9, 16, 23, 30, 37, 44 or 51. The block of frame 3 of hop h is sent at the 128 cadence strobes
-that start with the first strobe at or after hop cycle CANC_OFFSET of hop h + 1, sample 128 first. CANC_OFFSET must be at
-least 400, so that the block is complete before it is sent, and a smaller value acts as 400. While
-CONTROL.canc_enable is 0 the samples are sent as 0. A value above 879 acts as 879. After a write to CANC_OFFSET the
-strobes and samples are free until the second block start after it, and later blocks start at the new offset. The latency from a reference sample to the cancellation sample made
-from it is therefore fixed by CANC_OFFSET and the release phase.
+that start with the first strobe at or after hop cycle CANC_OFFSET of hop h + 1, sample 128 first. The first output block
+is that of the first hop after the core reset (section 4.1). CANC_OFFSET must be at least 400, so that the block is
+complete before it is sent, and a smaller value acts as 400. A value above 879 acts as 879. After a write to CANC_OFFSET
+the strobes and samples are free until the second block start after it, and later blocks start at the new offset. While
+CONTROL.canc_enable is 0 the samples are sent as 0, and so are those of a block whose frame 1 window was not fresh
+(section 3.5). The latency from a reference sample to the cancellation sample made from it is therefore fixed by
+CANC_OFFSET and the release phase.
 
 5 Adaptation Loop
 =================
@@ -301,13 +319,15 @@ the first COMMIT.
 While CONTROL.adapt_enable is 1 loops run one after the other. When adapt_enable is cleared, the loop in progress
 completes and no further loop starts. A loop runs as follows.
 
-1. Start. The loop takes the settings (section 5.1). If THETA changes, a fold runs first (section 5.4). Then, if THETA, P
-   or DELTA changed, or if LOOPS is a multiple of 16 (the first loop after a core reset included), a correction runs
-   (section 5.4). The first loop after a core reset compares its settings with the reset values, so a THETA other than 0
-   runs a fold first.
+1. Start. A loop starts only while the link runs (section 3.5), so a commit that is pending while the link is stopped
+   is taken only after the link runs again. The loop takes the settings (section 5.1). If THETA changes, a fold runs
+   first (section 5.4). Then, if THETA, P or DELTA changed, or if LOOPS is a multiple of 16 (the first loop after a core
+   reset included), a correction runs (section 5.4). The first loop after a core reset compares its settings with the
+   reset values, so a THETA other than 0 runs a fold first.
 2. Reference hop h. It is the first hop that starts at least SETTLE hops after the last change of weights or taps (the
    in-use point of the previous loop, or of the weights of this loop's fold or correction, which is the first output-path
-   read of hop m + 1). Its frame 1 writes X\ :sub:`h`\ [k] into the low half of ref_bins.
+   read of hop m + 1) and whose frame 1 window is fresh (section 3.5). Its frame 1 writes X\ :sub:`h`\ [k] into the low
+   half of ref_bins.
 3. Residual hop c = h + D (a D of 0 acts as 1). Residual capture into res_window, which runs between loops, stops at the snapshot of frame 2 of
    hop c. The cycle in which the last residual sample of that window was accepted at the port is t0. The frame's output
    E\ :sub:`c`\ [k] is written to res_window at address k.

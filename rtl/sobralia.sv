@@ -106,6 +106,7 @@ module sobralia #(
     logic [9:0]   hop_span;
     logic         frame1_start;
     logic         frame1_done;
+    logic         ref_hop_taken;
     logic         res_snapshot;
     logic         e_done;
     logic         res_granted;
@@ -129,6 +130,7 @@ module sobralia #(
     logic [7:0]   capture_res_addr;
     logic [31:0]  capture_res_wdata;
     logic         ref_write;
+    logic         ref_fresh;
     logic [7:0]   res_age;
 
     // Transform engine
@@ -390,6 +392,7 @@ module sobralia #(
         .clk                (core_clk),
         .rst_n              (rst_n[RESET_CAPTURE]),
         .test_mode          (test_mode),
+        .link_running       (link_running),
         .ref_valid          (ref_valid),
         .ref_sample         (ref_sample),
         .res_valid          (res_valid),
@@ -414,6 +417,7 @@ module sobralia #(
         .capture_res_addr   (capture_res_addr),
         .capture_res_wdata  (capture_res_wdata),
         .ref_write          (ref_write),
+        .ref_fresh          (ref_fresh),
         .res_age            (res_age)
     );
 
@@ -432,6 +436,7 @@ module sobralia #(
         .res_release          (res_release),
         .frame1_start         (frame1_start),
         .frame1_done          (frame1_done),
+        .ref_hop_taken        (ref_hop_taken),
         .res_snapshot         (res_snapshot),
         .e_done               (e_done),
         .res_granted          (res_granted),
@@ -445,6 +450,7 @@ module sobralia #(
         .ref_read             (ref_read),
         .ref_read_first       (ref_read_first),
         .ref_read_last        (ref_read_last),
+        .ref_fresh            (ref_fresh),
         .res_read             (res_read),
         .res_read_first       (res_read_first),
         .res_read_last        (res_read_last),
@@ -564,6 +570,8 @@ module sobralia #(
         .canc_enable          (canc_enable),
         .canc_offset          (canc_offset),
         .link_running         (link_running),
+        .frame1_start         (frame1_start),
+        .ref_fresh            (ref_fresh),
         .fft_out_valid        (fft_out_valid),
         .fft_out_data         (fft_out_data),
         .fft_out_position     (fft_out_position),
@@ -591,6 +599,7 @@ module sobralia #(
         .hop_start            (hop_start),
         .frame1_start         (frame1_start),
         .frame1_done          (frame1_done),
+        .ref_hop_taken        (ref_hop_taken),
         .ref_write            (ref_write),
         .res_snapshot         (res_snapshot),
         .res_age              (res_age),
@@ -603,6 +612,7 @@ module sobralia #(
         .res_hop_mark         (res_hop_mark),
         .res_claim            (res_claim),
         .res_release          (res_release),
+        .link_running         (link_running),
         .adapt_enable         (adapt_enable),
         .commit_pending       (commit_pending),
         .set_d                (set_d),
