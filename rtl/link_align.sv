@@ -49,6 +49,7 @@ module link_align (
     logic [2:0]  mf_index;
     logic        sysref_moves;
     logic        sysref_seen;
+    logic [6:0]  release_target;
     logic        phase;
     logic        all_ready;
     logic        release_now;
@@ -231,7 +232,19 @@ module link_align (
     end
 
     // Release
-    assign phase       = (mf_count == release_phase);
+    // RELEASE above the last counter value is limited in a register of its own, so
+    // that the phase compare stays as short as the plain equality.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_target <= '0;
+        end else if (release_phase > MULTIFRAME_LAST) begin
+            release_target <= MULTIFRAME_LAST;
+        end else begin
+            release_target <= release_phase;
+        end
+    end
+
+    assign phase       = (mf_count == release_target);
     assign all_ready   = &ready;
     assign release_now = !running && phase && sysref_seen && link_enable && all_ready;
 
