@@ -165,9 +165,11 @@ provided that
 From release the read side reads one word from all four buffers together, eight times in every 55 cycles, in the cycles
 whose count from release, taken modulo 55, is 0, 6, 13, 20, 27, 34, 41 or 48. If at the first RELEASE phase after the first
 lane became active another lane is still inactive or empty, that lane is late: STATUS.late_lane is set, the link is not
-released, and it waits for a new ILAS on every lane as after a stop. Waiting for a later phase would overflow the earliest
-lane's buffer and move the latency by a multiframe. Firmware sets RELEASE so that every lane has arrived before it and the
-earliest has buffered no more than 12 words.
+released, and it waits for a new ILAS on every lane as after a stop. The link waits in the same way when CONTROL.link_enable
+is 0, or no ``lane_sysref`` pulse has been seen since the core reset, at that phase with every lane active. STATUS.late_lane
+is set only for a late lane. The words of the waiting lanes are discarded and no overflow is reported. Waiting for a later
+phase would overflow the earliest lane's buffer and move the latency by a multiframe. Firmware sets RELEASE so that every
+lane has arrived before it and the earliest has buffered no more than 12 words.
 
 While ILAS words are read, no sample is produced. Each read DATA word gives two samples. The link stops (no more samples)
 when a lane becomes inactive, when a lane reset or the core reset is asserted, when a buffer underflows, when

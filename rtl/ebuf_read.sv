@@ -19,6 +19,7 @@ module ebuf_read (
     input  logic        running,
     input  logic        read,
     input  logic        stop,
+    input  logic        release_missed,
     output logic        ready,
     output logic        armed,
     output logic        in_reset,
@@ -159,7 +160,7 @@ module ebuf_read (
                     end
                 end
                 ARMED: begin
-                    if (stop) begin
+                    if (stop || release_missed) begin
                         state <= STALE;
                     end else if (!running && !active) begin
                         state <= WAIT;

@@ -53,6 +53,7 @@ module link_align (
     logic        phase;
     logic        all_ready;
     logic        release_now;
+    logic        release_missed;
     logic        arrival_pending;
     logic        running;
     logic [5:0]  cadence;
@@ -95,6 +96,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[0]),
         .armed                (armed[0]),
         .in_reset             (in_reset[0]),
@@ -124,6 +126,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[1]),
         .armed                (armed[1]),
         .in_reset             (in_reset[1]),
@@ -153,6 +156,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[2]),
         .armed                (armed[2]),
         .in_reset             (in_reset[2]),
@@ -182,6 +186,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[3]),
         .armed                (armed[3]),
         .in_reset             (in_reset[3]),
@@ -248,14 +253,19 @@ module link_align (
     assign all_ready   = &ready;
     assign release_now = !running && phase && sysref_seen && link_enable && all_ready;
 
+    // A RELEASE phase that passes without a release, whatever the cause, sends
+    // every armed lane back to wait for a new ILAS. Their words are then
+    // discarded, so that no buffer overflows while the link is held back.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed_previous  <= '0;
             arrival_pending <= 1'b0;
             late_lane       <= 1'b0;
+            release_missed  <= 1'b0;
         end else begin
             armed_previous <= armed;
             late_lane      <= !running && arrival_pending && phase && !all_ready;
+            release_missed <= !running && phase && (|armed) && !release_now;
             if (running || phase) begin
                 arrival_pending <= 1'b0;
             end else if (|(armed & ~armed_previous)) begin
