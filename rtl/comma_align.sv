@@ -10,7 +10,9 @@ module comma_align (
     input  logic        realign,
     output logic [19:0] word,
     output logic        lock,
-    output logic        lock_disparity
+    output logic        lock_disparity,
+    output logic        skip,
+    output logic [9:0]  skipped
 );
 
     localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
@@ -92,6 +94,19 @@ module comma_align (
             offset         <= offset_next;
             lock           <= search && found;
             lock_disparity <= found_disparity;
+        end
+    end
+
+    // Character passed over
+    // From an offset below ten the realignment moves the boundary forward and the
+    // character after /R/ never reaches the word. It is handed out so that the
+    // running disparity can still follow it.
+    assign skip = realign && (offset[9:0] != 10'd0);
+
+    always_comb begin
+        skipped = '0;
+        for (int position = 0; position < 10; position++) begin
+            skipped = skipped | ({10{offset[position]}} & window[39-position -: 10]);
         end
     end
 

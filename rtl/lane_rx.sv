@@ -79,11 +79,14 @@ module lane_rx (
     logic        lock;
     logic        lock_disparity;
     logic        realign;
+    logic        skip;
+    logic [9:0]  skipped;
 
     logic        disparity;
     logic        disparity_start;
     logic        disparity_middle;
     logic        disparity_end;
+    logic        disparity_skipped;
     logic [7:0]  octet_early;
     logic [7:0]  octet_late;
     logic        control_early;
@@ -169,7 +172,9 @@ module lane_rx (
         .realign        (realign),
         .word           (word),
         .lock           (lock),
-        .lock_disparity (lock_disparity)
+        .lock_disparity (lock_disparity),
+        .skip           (skip),
+        .skipped        (skipped)
     );
 
     // Character decode
@@ -195,9 +200,22 @@ module lane_rx (
         .disparity_out   (disparity_end)
     );
 
+    // Character skipped by a realignment, for its disparity alone
+    dec8b10b decode_skipped (
+        .code            (skipped),
+        .disparity_in    (disparity_end),
+        .octet           (),
+        .control         (),
+        .code_error      (),
+        .disparity_error (),
+        .disparity_out   (disparity_skipped)
+    );
+
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             disparity <= 1'b0;
+        end else if (skip) begin
+            disparity <= disparity_skipped;
         end else begin
             disparity <= disparity_end;
         end
