@@ -107,8 +107,8 @@ two octets of one word are two consecutive samples, the earlier in bits [19:10].
 -----------------
 
 Each lane runs in its own lane_clkN domain. The recovered word boundary is arbitrary, so the receiver searches the last 40
-received bits for the K28.5 code group (0011111010 or 1100000101) at all 20 bit offsets and locks the offset at which it finds one.
-Its states are listed below.
+received bits for the K28.5 code group (0011111010 or 1100000101) at all 20 bit offsets and locks the offset at which it
+finds one. Its states are listed below.
 
 =============  ===================================================================================================
 State          Behaviour
@@ -118,7 +118,8 @@ CGS            counts consecutive /K/ (K28.5) characters at the locked offset. F
                The first /R/ (K28.0) after that starts ILAS. Any other character before that /R/ clears the
                count, so the lane needs four more /K/ before an /R/ starts ILAS. If /R/ is the later character
                of a word, the receiver moves its offset by one character, so that every later word starts on an
-               even frame.
+               even frame. A character that the move passes over enters the running disparity but is not
+               checked.
 ILAS           the four initial lane alignment multiframes. Each starts with /R/ and ends with /A/ (K28.3). The
                word that follows the first /A/ is the first word written to the elastic buffer. After the fourth
                /A/ the lane enters DATA.
@@ -165,10 +166,12 @@ provided that
 From release the read side reads one word from all four buffers together, eight times in every 55 cycles, in the cycles
 whose count from release, taken modulo 55, is 0, 6, 13, 20, 27, 34, 41 or 48. If at the first RELEASE phase after the first
 lane became active another lane is still inactive or empty, that lane is late: STATUS.late_lane is set, the link is not
-released, and it waits for a new ILAS on every lane as after a stop. Waiting for a later phase would overflow the earliest
-lane's buffer and move the latency by a multiframe. Firmware sets RELEASE so that every lane has arrived before it and the
-earliest has buffered no more than 12 words. The block has no SYNC~ output, so firmware has the transmitter send CGS and a
-new ILAS after a stop or a late lane, which STATUS shows.
+released, and it waits for a new ILAS on every lane as after a stop. The link waits in the same way when CONTROL.link_enable
+is 0, or no ``lane_sysref`` pulse has been seen since the core reset, at that phase with every lane active. STATUS.late_lane
+is set only for a late lane. The words of the waiting lanes are discarded and no overflow is reported. Waiting for a later
+phase would overflow the earliest lane's buffer and move the latency by a multiframe. Firmware sets RELEASE so that every
+lane has arrived before it and the earliest has buffered no more than 12 words. The block has no SYNC~ output, so firmware
+has the transmitter send CGS and a new ILAS after a stop or a late lane, which STATUS shows.
 
 While ILAS words are read, no sample is produced. Each read DATA word gives two samples. The link stops (no more samples)
 when a lane becomes inactive, when a lane reset or the core reset is asserted, when a buffer underflows, when

@@ -49,9 +49,11 @@ module link_align (
     logic [2:0]  mf_index;
     logic        sysref_moves;
     logic        sysref_seen;
+    logic [6:0]  release_target;
     logic        phase;
     logic        all_ready;
     logic        release_now;
+    logic        release_missed;
     logic        arrival_pending;
     logic        running;
     logic [5:0]  cadence;
@@ -94,6 +96,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[0]),
         .armed                (armed[0]),
         .in_reset             (in_reset[0]),
@@ -123,6 +126,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[1]),
         .armed                (armed[1]),
         .in_reset             (in_reset[1]),
@@ -152,6 +156,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[2]),
         .armed                (armed[2]),
         .in_reset             (in_reset[2]),
@@ -181,6 +186,7 @@ module link_align (
         .running              (running),
         .read                 (read),
         .stop                 (stop),
+        .release_missed       (release_missed),
         .ready                (ready[3]),
         .armed                (armed[3]),
         .in_reset             (in_reset[3]),
@@ -231,18 +237,35 @@ module link_align (
     end
 
     // Release
-    assign phase       = (mf_count == release_phase);
+    // RELEASE above the last counter value is limited in a register of its own, so
+    // that the phase compare stays as short as the plain equality.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_target <= '0;
+        end else if (release_phase > MULTIFRAME_LAST) begin
+            release_target <= MULTIFRAME_LAST;
+        end else begin
+            release_target <= release_phase;
+        end
+    end
+
+    assign phase       = (mf_count == release_target);
     assign all_ready   = &ready;
     assign release_now = !running && phase && sysref_seen && link_enable && all_ready;
 
+    // A RELEASE phase that passes without a release, whatever the cause, sends
+    // every armed lane back to wait for a new ILAS. Their words are then
+    // discarded, so that no buffer overflows while the link is held back.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed_previous  <= '0;
             arrival_pending <= 1'b0;
             late_lane       <= 1'b0;
+            release_missed  <= 1'b0;
         end else begin
             armed_previous <= armed;
             late_lane      <= !running && arrival_pending && phase && !all_ready;
+            release_missed <= !running && phase && (|armed) && !release_now;
             if (running || phase) begin
                 arrival_pending <= 1'b0;
             end else if (|(armed & ~armed_previous)) begin
