@@ -91,7 +91,9 @@ module dac_checker (
                 last_release_launch = tx_word_cycle(session_data_word[session % SESSIONS]);
                 last_latency        = cycle - int'(last_release_launch);
             end
-            expected = session_first;
+            expected          = session_first;
+            release_reference = reference_count;
+            link_seen_running = 1'b1;
         end
 
         // Cadence
@@ -102,7 +104,9 @@ module dac_checker (
                 fail($sformatf("dac_valid at offset %0d from release, outside the sample cadence", offset));
             end
             if (!dac_valid && slot) begin
-                running = 1'b0;
+                running           = 1'b0;
+                link_seen_running = 1'b0;
+                link_stop_cycle   = cycle;
             end
         end
 
@@ -140,7 +144,11 @@ module dac_checker (
 
         // Frame 1 window: samples written up to and including hop cycle 0
         if (hop_grid_known && modulo(cycle, HOP_CYCLES) == 0) begin
-            hop_newest[(cycle / HOP_CYCLES) % 64] = reference_count - 1;
+            int hop;
+            hop = (cycle / HOP_CYCLES) % 64;
+            hop_newest[hop]  = reference_count - 1;
+            hop_written[hop] = running ? reference_count - release_reference : 0;
+            hop_fresh[hop]   = running && hop_written[hop] >= FRESH_SAMPLES;
         end
 
         // Stopped link

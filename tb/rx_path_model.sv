@@ -40,6 +40,14 @@ module rx_path_model (
     int  grid_settled   = 0;
     int  missing_canc   = 0;
 
+    // Blocks that must be sent as 0, and the nonzero samples of each block
+    bit  check_fresh    = 1'b1;
+    int  zero_checked   = 0;
+    int  stale_checked  = 0;
+    int  block_nonzero [64];
+    int  block_sent    [64];
+    int  block_stale   [64];
+
     // Every residual sample driven, with the cycle in which it was driven
     localparam int RESIDUAL_LOG = 4096;
 
@@ -155,8 +163,34 @@ module rx_path_model (
                 block_pending  = 1'b0;
                 block_position = 0;
                 block_newest   = hop_newest[block_hop % 64];
+                block_nonzero[block_hop % 64] = 0;
+                block_sent[block_hop % 64]    = 0;
+                block_stale[block_hop % 64]   = 0;
             end
             if (block_position < 128) begin
+                block_sent[block_hop % 64]++;
+                if (canc_i != 16'd0 || canc_q != 16'd0) begin
+                    block_nonzero[block_hop % 64]++;
+                end
+
+                // Stale window or a stop since the snapshot: the block goes out as 0
+                if (check_fresh && hop_grid_known && cycle >= grid_settled &&
+                    (!hop_fresh[block_hop % 64] || link_stop_cycle >= block_hop * HOP_CYCLES || !link_seen_running)) begin
+                    zero_checked++;
+                    stale_checked += int'(link_seen_running);
+                    if (canc_i != 16'd0 || canc_q != 16'd0) begin
+                        block_stale[block_hop % 64]++;
+                    end
+                    if ((canc_i != 16'd0 || canc_q != 16'd0) && block_stale[block_hop % 64] == 1) begin
+                        fail($sformatf("cancellation sample %0d of the block of hop %0d is %04h %04h, the first nonzero one where 0 is due: %s",
+                                       block_position, block_hop, canc_i, canc_q,
+                                       !link_seen_running ? "the link is stopped" :
+                                       !hop_fresh[block_hop % 64] ?
+                                       $sformatf("its frame 1 window held %0d of the %0d reference samples written since the release that a fresh window needs",
+                                                 hop_written[block_hop % 64], FRESH_SAMPLES) :
+                                       $sformatf("the link stopped in cycle %0d, after the frame 1 snapshot", link_stop_cycle)));
+                    end
+                end
                 index = block_newest - 127 + block_position;
                 if (index >= 0) begin
                     canc_re[index % HISTORY_DEPTH]  = int'($signed(canc_i));

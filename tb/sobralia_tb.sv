@@ -530,6 +530,111 @@ module sobralia_tb;
     endtask
 
     // ------------------------------------------------------------
+    // First output block after a core reset
+    // ------------------------------------------------------------
+    // CANC_OFFSET values written since the core reset, taken from the ring input
+    int          offsets_written [$];
+    logic [47:0] ring_bytes        = '0;
+    int          ring_byte_count   = 0;
+    int          core_release      = -1;
+    bit          first_block_due   = 1'b0;
+    int          first_blocks_seen = 0;
+
+    always @(negedge ring_clk) begin
+        if (ring_in_frame) begin
+            ring_bytes = {ring_bytes[39:0], ring_in_data};
+            ring_byte_count++;
+            if (ring_byte_count == 6 && ring_bytes[47:40] == 8'h40 && ring_bytes[39:32] == REG_CANC_OFFSET) begin
+                offsets_written.push_back(int'(ring_bytes[9:0]));
+            end
+        end else begin
+            ring_byte_count = 0;
+        end
+    end
+
+    function automatic int effective_offset(input int offset);
+        return (offset < 400) ? 400 : (offset > 879) ? 879 : offset;
+    endfunction
+
+    function automatic int strobe_at_or_after(input int cycle);
+        int strobe;
+        strobe = cycle;
+        while (!is_output_offset(modulo(strobe, 55))) begin
+            strobe++;
+        end
+        return strobe;
+    endfunction
+
+    // canc_valid stays low until the first strobe of the block of the first hop.
+    // That hop starts after the reset and the 256-cycle clear, and the next one
+    // no earlier than 880 cycles later, or 768 when a lane_sysref moved the grid
+    // meanwhile (its frames complete first). The block starts at CANC_OFFSET (at
+    // least 400) into that next hop. With the grid known, the first strobe must
+    // be the first one at or after CANC_OFFSET of a hop that starts in time, for
+    // the reset value of CANC_OFFSET or a value written since the reset.
+    always @(negedge core_clk) begin
+        if (core_rst_n === 1'b0) begin
+            first_block_due = 1'b1;
+            core_release    = -1;
+            offsets_written.delete();
+        end else if (core_rst_n === 1'b1 && first_block_due) begin
+            if (core_release < 0) begin
+                core_release = core_cycle;
+            end
+            if (canc_valid) begin
+                int  earliest;
+                bit  matched;
+                int  offsets [$];
+                string listed;
+                first_block_due = 1'b0;
+                first_blocks_seen++;
+                earliest = core_release + 3 + 256 + HOP_CYCLES + 400;
+                if (hop_grid_known) begin
+                    int next_hop;
+                    int smallest;
+                    next_hop = core_release + 3 + 256 + 768;
+                    next_hop = ((next_hop + HOP_CYCLES - 1) / HOP_CYCLES) * HOP_CYCLES;
+                    smallest = 400;
+                    foreach (offsets_written[i]) begin
+                        smallest = (effective_offset(offsets_written[i]) < smallest) ? effective_offset(offsets_written[i]) :
+                                                                                       smallest;
+                    end
+                    earliest = strobe_at_or_after(next_hop + smallest);
+                end
+                if (core_cycle < earliest) begin
+                    fail($sformatf("canc_valid in cycle %0d, %0d cycles after the core reset, before the first output block can start (cycle %0d); canc_valid must stay low until the first strobe of the first block",
+                                   core_cycle, core_cycle - core_release, earliest));
+                end else if (hop_grid_known) begin
+                    offsets.push_back(400);
+                    foreach (offsets_written[i]) begin
+                        if (effective_offset(offsets_written[i]) != offsets[offsets.size() - 1]) begin
+                            offsets.push_back(effective_offset(offsets_written[i]));
+                        end
+                    end
+                    matched = 1'b0;
+                    listed  = "";
+                    foreach (offsets[i]) begin
+                        for (int hop = core_cycle / HOP_CYCLES - 1; hop <= core_cycle / HOP_CYCLES; hop++) begin
+                            if (strobe_at_or_after(hop * HOP_CYCLES + offsets[i]) == core_cycle) begin
+                                matched = 1'b1;
+                            end
+                        end
+                        listed = {listed, $sformatf(" %0d", offsets[i])};
+                    end
+                    if (!matched) begin
+                        fail($sformatf("first canc_valid after the core reset at hop cycle %0d, not the first output strobe at or after CANC_OFFSET (%s); canc_valid must stay low until the first strobe of the first block",
+                                       modulo(core_cycle, HOP_CYCLES), listed.substr(1, listed.len() - 1)));
+                    end else begin
+                        pass_check();
+                    end
+                end else begin
+                    pass_check();
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------
     // Spectrum of the reference, once per hop
     // ------------------------------------------------------------
     always @(negedge core_clk) begin

@@ -598,6 +598,16 @@ package sobralia_tb_pkg;
     int     hop_newest [64];
     bit     hop_grid_known = 1'b0;
 
+    // Fresh windows: a frame 1 whose snapshot follows the 256th reference sample
+    // written since the release, with the link running since then
+    localparam int FRESH_SAMPLES = 256;
+
+    bit     hop_fresh [64];
+    int     hop_written [64];
+    bit     link_seen_running = 1'b0;
+    int     link_stop_cycle   = -1;
+    int     release_reference = 0;
+
     function automatic int history_part(input int index, input bit imaginary);
         if (index < 0 || index <= reference_count - HISTORY_DEPTH) begin
             return 0;
