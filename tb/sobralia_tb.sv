@@ -1251,7 +1251,8 @@ module sobralia_tb;
         restart_link(4.0, "bit slip");
         wait_cycles(HOP_CYCLES);
 
-        // Overflow: active lanes with the link disabled
+        // Active lanes with the link disabled wait for a new ILAS, their words
+        // discarded, so no buffer overflows
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         write_control(CONTROL_CANC);
         wait_cycles(100);
@@ -1261,8 +1262,9 @@ module sobralia_tb;
         wait_cycles(12 * MULTIFRAME_CYCLES);
         expect_true(!dac.running, "link released with link_enable 0");
         read_status(value);
-        expect_true((value & STATUS_OVERFLOW) == STATUS_OVERFLOW,
-                    $sformatf("overflow flags %08h after buffers filled with the link disabled", value));
+        expect_true((value & STATUS_OVERFLOW) == 0,
+                    $sformatf("overflow flags %08h with the link disabled at the RELEASE phase; the lanes must wait for a new ILAS with their words discarded",
+                              value));
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         write_control(CONTROL_LINK | CONTROL_CANC);
         restart_link(4.0, "overflow");
