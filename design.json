@@ -131,7 +131,8 @@
       "+test=idle_gap",
       "+test=ring",
       "+test=exact",
-      "+test=exact_edge"
+      "+test=exact_edge",
+      "+test=link_stop"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1914,6 +1914,198 @@ module sobralia_tb;
     endtask
 
     // ------------------------------------------------------------
+    // Link stops while loops run
+    // ------------------------------------------------------------
+    function automatic void stop_settings(input int d, input int settle);
+        default_settings(d, 400);
+        for (int t = 0; t < TAPS; t++) begin
+            settings.theta[t] = $urandom % 1024;
+        end
+        settings.settle     = settle;
+        settings.lambda     = 2;
+        settings.energy_min = 0;
+        settings.delta      = 32'h1000;
+        path_model::make_p(settings.theta, real'(settings.delta) / 256.0, settings.p);
+        set_analog(settings.theta);
+        note($sformatf("THETA %0d %0d %0d %0d, SETTLE %0d", settings.theta[0], settings.theta[1], settings.theta[2],
+                       settings.theta[3], settle));
+    endfunction
+
+    task automatic read_loops(output int count);
+        logic [31:0] value;
+        ring.access.read_register(REG_LOOPS, value);
+        count = int'(value);
+    endtask
+
+    task automatic wait_strobe(input int limit_hops, input string what);
+        int seen;
+        int start;
+        seen  = taps.strobes;
+        start = core_cycle;
+        while (taps.strobes == seen && core_cycle - start < limit_hops * HOP_CYCLES) begin
+            @(negedge core_clk);
+        end
+        expect_true(taps.strobes != seen, $sformatf("no acan_strobe within %0d hops %s", limit_hops, what));
+    endtask
+
+    // First hop after the release whose frame 1 window is fresh
+    task automatic wait_fresh_hop(output int hop);
+        int start;
+        start = core_cycle;
+        wait_hop_cycle(1);
+        while (!hop_fresh[(core_cycle / HOP_CYCLES) % 64] && core_cycle - start < 8 * HOP_CYCLES) begin
+            wait_hop_cycle(1);
+        end
+        hop = core_cycle / HOP_CYCLES;
+        expect_true(hop_fresh[hop % 64], "no fresh frame 1 window within 8 hops of the release");
+    endtask
+
+    // The block of the first fresh hop is the first that carries cancellation
+    task automatic check_fresh_block(input int hop, input string what);
+        wait_until_cycle(strobe_at_or_after((hop + 1) * HOP_CYCLES + effective_offset(settings.canc_offset)) + 900);
+        note($sformatf("%s: first fresh hop %0d (%0d reference samples since the release), block with %0d of %0d samples nonzero",
+                       what, hop, hop_written[hop % 64], receive.block_nonzero[hop % 64], receive.block_sent[hop % 64]));
+        expect_true(receive.block_sent[hop % 64] == 128 && receive.block_nonzero[hop % 64] >= 64,
+                    $sformatf("%s: the block of hop %0d, the first whose frame 1 window is fresh after the release, has %0d nonzero samples of %0d; it must carry the cancellation",
+                              what, hop, receive.block_nonzero[hop % 64], receive.block_sent[hop % 64]));
+    endtask
+
+    // A loop whose reference hop comes after a release needs a fresh frame 1
+    // window, so its step cannot come before its residual hop D hops later
+    task automatic check_step_after_release(input string what);
+        int fresh_hop;
+        int step_hop;
+        wait_fresh_hop(fresh_hop);
+        wait_strobe(fresh_hop + settings.d + settings.settle + 12 - core_cycle / HOP_CYCLES, what);
+        step_hop = core_cycle / HOP_CYCLES;
+        note($sformatf("%s: first tap step in hop %0d, first fresh hop %0d, D %0d", what, step_hop, fresh_hop, settings.d));
+        expect_true(step_hop >= fresh_hop + settings.d,
+                    $sformatf("%s: first tap step after the release in hop %0d, before hop %0d; a loop's reference hop must have a fresh frame 1 window (first in hop %0d) and its residual hop follows D hops later",
+                              what, step_hop, fresh_hop + settings.d, fresh_hop));
+    endtask
+
+    task automatic check_taps_read(input string what);
+        logic [19:0] words [TAPS];
+        words = '{acan_tap0, acan_tap1, acan_tap2, acan_tap3};
+        for (int t = 0; t < TAPS; t++) begin
+            ring.access.check_register(REG_TAP0 + 8'(t), 32'hFFFF_FFFF, 32'(words[t]), what);
+        end
+    endtask
+
+    task automatic test_link_stop();
+        int          loops_before;
+        int          loops_after;
+        int          strobes_before;
+        int          interval;
+        int          step_hop;
+        int          stop_hop;
+        int          fresh_hop;
+        int          checked_before;
+        logic [79:0] held;
+
+        // Loop in progress when the link stops, D 6: the stop comes in the
+        // hop after a loop's reference hop, found from the loop interval
+        stop_settings(6, $urandom % 3);
+        plan_receive();
+        bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        adapt_for_loops(2, 40);
+        wait_strobe(20, "after two loops");
+        step_hop = core_cycle / HOP_CYCLES;
+        interval = step_hop - taps.strobe_cycle[(taps.strobes - 2) % 4096] / HOP_CYCLES;
+        stop_hop = step_hop + interval - 5;
+        note($sformatf("loop interval %0d hops, step in hop %0d, link stopped in hop %0d", interval, step_hop, stop_hop));
+        wait_until_cycle(stop_hop * HOP_CYCLES + 100);
+        write_control(CONTROL_ADAPT | CONTROL_CANC);
+        read_loops(loops_before);
+        strobes_before = taps.strobes;
+        wait_cycles(24 * HOP_CYCLES);
+        read_loops(loops_after);
+        note($sformatf("link stopped 24 hops: LOOPS %0d to %0d, %0d tap strobes", loops_before, loops_after,
+                       taps.strobes - strobes_before));
+        expect_true(loops_after - loops_before == 1 && taps.strobes - strobes_before == 1,
+                    $sformatf("LOOPS rose by %0d and acan_strobe came %0d times in 24 hops with the link stopped; only the loop past its reference hop completes (one loop, one strobe), and no loop starts while the link is stopped",
+                              loops_after - loops_before, taps.strobes - strobes_before));
+        check_taps_read("taps held while the link is stopped");
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        restart_link(4.0, "the stop during a loop");
+        check_step_after_release("release after a loop completed while stopped");
+
+        // Loop waiting for its reference hop when the link stops, SETTLE 1 or 2
+        settings.settle = 1 + $urandom % 2;
+        ring.access.write_register(REG_LOOP, 32'(settings.d | (settings.settle << 4) | (settings.lambda << 8)));
+        ring.access.write_register(REG_COMMIT, 32'd1);
+        adapt_for_loops(loops_after + 3, 40);
+        wait_strobe(20, "before the second stop");
+        write_control(CONTROL_ADAPT | CONTROL_CANC);
+        read_loops(loops_before);
+        strobes_before = taps.strobes;
+        held = {acan_tap3, acan_tap2, acan_tap1, acan_tap0};
+        wait_cycles(8 * HOP_CYCLES);
+        read_loops(loops_after);
+        expect_true(taps.strobes == strobes_before && {acan_tap3, acan_tap2, acan_tap1, acan_tap0} == held &&
+                    loops_after - loops_before <= 1,
+                    $sformatf("%0d tap strobes and LOOPS up by %0d in 8 hops with the link stopped right after a step; a loop without its reference hop waits for the next release",
+                              taps.strobes - strobes_before, loops_after - loops_before));
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        restart_link(4.0, "the stop after a step");
+        check_step_after_release("release with a loop waiting for its reference hop");
+
+        // Stale windows after a release, D 3: adaptation stops while a loop
+        // waits for its residual hop, then the link stops for 3 to 6 hops and
+        // restarts with a new ILAS. CANC_OFFSET 879 keeps the blocks of the hops
+        // before a stop going out after a quick release.
+        stop_settings(3, 0);
+        settings.canc_offset = 879;
+        plan_receive();
+        bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        wait_cycles(16 * HOP_CYCLES);
+        for (int round = 0; round < 3; round++) begin
+            int stop_hops;
+            wait_strobe(12, "before adaptation is turned off");
+            wait_cycles(2 * HOP_CYCLES);
+            write_control(CONTROL_LINK | CONTROL_CANC);
+            wait_cycles(14 * HOP_CYCLES);
+            stop_hops = 3 + $urandom % 4;
+            write_control(CONTROL_CANC);
+            wait_cycles(stop_hops * HOP_CYCLES);
+            checked_before = receive.stale_checked;
+            write_control(CONTROL_LINK | CONTROL_CANC);
+            restart_link(4.0, $sformatf("stop %0d of %0d hops", round, stop_hops));
+            wait_fresh_hop(fresh_hop);
+            check_fresh_block(fresh_hop, $sformatf("restart %0d", round));
+            note($sformatf("restart %0d: %0d samples of stale windows checked for 0 after the release", round,
+                           receive.stale_checked - checked_before));
+            expect_true(receive.stale_checked - checked_before >= 128,
+                        $sformatf("restart %0d: only %0d cancellation samples of stale windows were checked", round,
+                                  receive.stale_checked - checked_before));
+            write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+            wait_cycles(6 * HOP_CYCLES);
+        end
+
+        // A stop right after a fresh snapshot, with a release before that
+        // hop's block ends: the block is sent as 0 after the release
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        wait_cycles(3 * HOP_CYCLES);
+        wait_hop_cycle(10);
+        stop_hop = core_cycle / HOP_CYCLES;
+        write_control(CONTROL_CANC);
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        checked_before = receive.stale_checked;
+        start_link(1, -1, 0);
+        wait_running(12 * MULTIFRAME_CYCLES, "a quick restart");
+        wait_until_cycle((stop_hop + 2) * HOP_CYCLES + 879);
+        note($sformatf("quick restart: link stopped in hop %0d, released again in cycle %0d, %0d samples checked for 0",
+                       stop_hop, dac.release_cycle, receive.stale_checked - checked_before));
+        expect_true(receive.stale_checked - checked_before >= 64,
+                    $sformatf("quick restart: only %0d samples of blocks from before the stop were checked after the release",
+                              receive.stale_checked - checked_before));
+        wait_fresh_hop(fresh_hop);
+        check_fresh_block(fresh_hop, "quick restart");
+    endtask
+
+    // ------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------
     initial begin
@@ -1984,6 +2176,7 @@ module sobralia_tb;
             "settings":      test_settings();
             "idle_gap":      test_idle_gap();
             "ring":          test_ring();
+            "link_stop":     test_link_stop();
             "exact": begin
                 // The same lane_sysref, under output blocks that are compared exactly
                 clocks.sysref_interval = MULTIFRAME_CYCLES;
