@@ -132,7 +132,8 @@
       "+test=ring",
       "+test=exact",
       "+test=exact_edge",
-      "+test=link_stop"
+      "+test=link_stop",
+      "+test=link_release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -80,6 +80,9 @@ module lane_tx #(
         if (frame == 31) begin
             return encode(K28_3, 1'b1);
         end
+        if (position == 1 && ilas_second_octet >= 0) begin
+            return encode(8'(ilas_second_octet), 1'b0);
+        end
         if (multiframe == 1 && frame == 1) begin
             return encode(K28_4, 1'b1);
         end

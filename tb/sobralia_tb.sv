@@ -2106,6 +2106,147 @@ module sobralia_tb;
     endtask
 
     // ------------------------------------------------------------
+    // Release phase, late lanes and the lane receiver
+    // ------------------------------------------------------------
+    task automatic check_status_exact(input logic [31:0] wanted, input string what);
+        logic [31:0] value;
+        read_status(value);
+        expect_true(value == wanted, $sformatf("%s: STATUS %08h, expected %08h", what, value, wanted));
+    endtask
+
+    task automatic check_no_release(input string what);
+        wait_cycles(4 * MULTIFRAME_CYCLES);
+        expect_true(!dac.running, $sformatf("link released %s without a new ILAS; every lane must wait for a new ILAS as after a stop", what));
+    endtask
+
+    task automatic test_link_release();
+        logic [31:0] value;
+        longint      ilas_word;
+        default_settings(2, 400);
+        plan_receive();
+        bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
+        wait_cycles(HOP_CYCLES);
+
+        // RELEASE 109, then 110 to 127, which act as 109
+        release_phase = 109;
+        ring.access.write_register(REG_RELEASE, 32'd109);
+        restart_link(4.0, "a new ILAS with RELEASE 109");
+        for (int written = 110; written < 128; written++) begin
+            ring.access.write_register(REG_RELEASE, 32'(written));
+            ring.access.check_register(REG_RELEASE, 32'hFFFF_FFFF, 32'(written), "RELEASE reads the value written");
+            restart_link(4.0, $sformatf("a new ILAS with RELEASE %0d (a RELEASE above 109 acts as 109)", written));
+        end
+        release_phase = 80;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        restart_link(4.0, "RELEASE back to 80");
+
+        // Late lane: lane 3 starts its ILAS one multiframe after the others.
+        // Every lane then waits for a new ILAS, so no buffer overflows.
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, 3, WORDS_PER_MF);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + MULTIFRAME_CYCLES + release_phase + 1500);
+        check_status_exact(STATUS_LATE_LANE | STATUS_ACTIVE,
+                           "1,500 cycles after the RELEASE phase that found lane 3 late (late lane, no overflow)");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        restart_link(4.0, "a new ILAS after a late lane");
+
+        // link_enable 0 at the RELEASE phase with every lane active
+        write_control(CONTROL_CANC);
+        wait_cycles(100);
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, -1, 0);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + MULTIFRAME_CYCLES + release_phase + 1500);
+        check_status_exact(STATUS_ACTIVE, "1,500 cycles after a RELEASE phase with link_enable 0 (no overflow)");
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        check_no_release("once link_enable is 1");
+        restart_link(4.0, "a new ILAS after link_enable 0 at the RELEASE phase");
+
+        // No lane_sysref since the core reset at the RELEASE phase
+        clocks.sysref_periodic = 1'b0;
+        core_reset(CORE_RESET_NS, 0);
+        wait_cycles(20);
+        ring.access.forget_all();
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        start_link(3, -1, 0);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + 2 * MULTIFRAME_CYCLES + 1500);
+        check_status_exact(STATUS_ACTIVE, "1,500 cycles after a RELEASE phase with no lane_sysref since the core reset (no overflow)");
+        sysref_now();
+        clocks.sysref_periodic = 1'b1;
+        check_no_release("once lane_sysref has come");
+        restart_link(4.0, "a new ILAS after lane_sysref");
+        wait_cycles(HOP_CYCLES);
+
+        // First output block after a core reset at CANC_OFFSET 600 without the
+        // link and 879 with it
+        for (int trial = 0; trial < 2; trial++) begin
+            int seen;
+            clocks.sysref_periodic = 1'b0;
+            core_reset(CORE_RESET_NS, 0);
+            wait_cycles(20);
+            ring.access.forget_all();
+            seen = first_blocks_seen;
+            sysref_now();
+            clocks.sysref_periodic = 1'b1;
+            settings.canc_offset = (trial == 0) ? 600 : 879;
+            receive.canc_offset  = settings.canc_offset;
+            ring.access.write_register(REG_CANC_OFFSET, 32'(settings.canc_offset));
+            if (trial == 1) begin
+                ring.access.write_register(REG_RELEASE, 32'(release_phase));
+                write_control(CONTROL_LINK | CONTROL_CANC);
+                restart_link(4.0, "core reset with CANC_OFFSET 879");
+            end
+            wait_cycles(4 * HOP_CYCLES);
+            expect_true(first_blocks_seen == seen + 1,
+                        $sformatf("no canc_valid within four hops of a core reset with CANC_OFFSET %0d", settings.canc_offset));
+        end
+
+        // Lock offsets 0 to 9 with /R/ as the later character of a word and
+        // D20.0 after it: no character errors, data delivered unchanged
+        ilas_second_octet = 8'h14;
+        for (int trial = 0; trial < 10; trial++) begin
+            int offset [LANES];
+            int count;
+            start_link(6, -1, 0);
+            wait_cycles(12 * 8);
+            lane_rst_n = 4'b0000;
+            for (int lane = 0; lane < LANES; lane++) begin
+                real delay;
+                offset[lane] = (trial + 3 * lane) % 10;
+                delay = lane_phase_ns[lane] + lane_change_ns[lane] - cycle_time(real'(tx_phase_cycles)) -
+                        (real'(10 - offset[lane]) + 0.5) * bit_period_ns;
+                lane_delay_ns[lane] = delay - lane_period_ns * $floor((delay - 1.0) / lane_period_ns);
+            end
+            #(LANE_RESET_NS);
+            fork
+                begin @(negedge lane_clk[0]); lane_rst_n[0] = 1'b1; end
+                begin @(negedge lane_clk[1]); lane_rst_n[1] = 1'b1; end
+                begin @(negedge lane_clk[2]); lane_rst_n[2] = 1'b1; end
+                begin @(negedge lane_clk[3]); lane_rst_n[3] = 1'b1; end
+            join
+            wait_cycles(8 * 8);
+            ring.access.write_register(REG_STATUS, STATUS_STICKY);
+            wait_running(16 * MULTIFRAME_CYCLES, $sformatf("lane resets in CGS, offsets %0d %0d %0d %0d", offset[0],
+                                                          offset[1], offset[2], offset[3]));
+            wait_cycles(HOP_CYCLES / 2);
+            for (int lane = 0; lane < LANES; lane++) begin
+                read_lane_errors(lane, count);
+                expect_true(count == 0,
+                            $sformatf("lane %0d counted %0d errors on an error-free stream, locked with character boundaries at bit offset %0d, /R/ the later character of its word and D20.0 after it",
+                                      lane, count, offset[lane]));
+            end
+            read_status(value);
+            expect_true((value & STATUS_CODE) == 0,
+                        $sformatf("code error flags %08h on an error-free stream, /R/ the later character of its word (offsets %0d %0d %0d %0d)",
+                                  value & STATUS_CODE, offset[0], offset[1], offset[2], offset[3]));
+        end
+        ilas_second_octet = -1;
+    endtask
+
+    // ------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------
     initial begin
@@ -2177,6 +2318,7 @@ module sobralia_tb;
             "idle_gap":      test_idle_gap();
             "ring":          test_ring();
             "link_stop":     test_link_stop();
+            "link_release":  test_link_release();
             "exact": begin
                 // The same lane_sysref, under output blocks that are compared exactly
                 clocks.sysref_interval = MULTIFRAME_CYCLES;

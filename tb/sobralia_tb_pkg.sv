@@ -269,6 +269,9 @@ package sobralia_tb_pkg;
     // in place of a /K/ where cgs_tail_other is set
     int     cgs_tail_lane      = -1;
     bit     cgs_tail_other [2] = '{1'b0, 1'b0};
+
+    // Octet of the second ILAS frame, after the first /R/, or -1 for the ramp
+    int     ilas_second_octet  = -1;
     int     injected_code      [LANES];
     int     injected_disparity [LANES];
 
