@@ -131,7 +131,9 @@
       "+test=idle_gap",
       "+test=ring",
       "+test=exact",
-      "+test=exact_edge"
+      "+test=exact_edge",
+      "+test=link_stop",
+      "+test=link_release"
     ]
   },
   "spec": "doc/interface.rst",

@@ -530,6 +530,111 @@ module sobralia_tb;
     endtask
 
     // ------------------------------------------------------------
+    // First output block after a core reset
+    // ------------------------------------------------------------
+    // CANC_OFFSET values written since the core reset, taken from the ring input
+    int          offsets_written [$];
+    logic [47:0] ring_bytes        = '0;
+    int          ring_byte_count   = 0;
+    int          core_release      = -1;
+    bit          first_block_due   = 1'b0;
+    int          first_blocks_seen = 0;
+
+    always @(negedge ring_clk) begin
+        if (ring_in_frame) begin
+            ring_bytes = {ring_bytes[39:0], ring_in_data};
+            ring_byte_count++;
+            if (ring_byte_count == 6 && ring_bytes[47:40] == 8'h40 && ring_bytes[39:32] == REG_CANC_OFFSET) begin
+                offsets_written.push_back(int'(ring_bytes[9:0]));
+            end
+        end else begin
+            ring_byte_count = 0;
+        end
+    end
+
+    function automatic int effective_offset(input int offset);
+        return (offset < 400) ? 400 : (offset > 879) ? 879 : offset;
+    endfunction
+
+    function automatic int strobe_at_or_after(input int cycle);
+        int strobe;
+        strobe = cycle;
+        while (!is_output_offset(modulo(strobe, 55))) begin
+            strobe++;
+        end
+        return strobe;
+    endfunction
+
+    // canc_valid stays low until the first strobe of the block of the first hop.
+    // That hop starts after the reset and the 256-cycle clear, and the next one
+    // no earlier than 880 cycles later, or 768 when a lane_sysref moved the grid
+    // meanwhile (its frames complete first). The block starts at CANC_OFFSET (at
+    // least 400) into that next hop. With the grid known, the first strobe must
+    // be the first one at or after CANC_OFFSET of a hop that starts in time, for
+    // the reset value of CANC_OFFSET or a value written since the reset.
+    always @(negedge core_clk) begin
+        if (core_rst_n === 1'b0) begin
+            first_block_due = 1'b1;
+            core_release    = -1;
+            offsets_written.delete();
+        end else if (core_rst_n === 1'b1 && first_block_due) begin
+            if (core_release < 0) begin
+                core_release = core_cycle;
+            end
+            if (canc_valid) begin
+                int  earliest;
+                bit  matched;
+                int  offsets [$];
+                string listed;
+                first_block_due = 1'b0;
+                first_blocks_seen++;
+                earliest = core_release + 3 + 256 + HOP_CYCLES + 400;
+                if (hop_grid_known) begin
+                    int next_hop;
+                    int smallest;
+                    next_hop = core_release + 3 + 256 + 768;
+                    next_hop = ((next_hop + HOP_CYCLES - 1) / HOP_CYCLES) * HOP_CYCLES;
+                    smallest = 400;
+                    foreach (offsets_written[i]) begin
+                        smallest = (effective_offset(offsets_written[i]) < smallest) ? effective_offset(offsets_written[i]) :
+                                                                                       smallest;
+                    end
+                    earliest = strobe_at_or_after(next_hop + smallest);
+                end
+                if (core_cycle < earliest) begin
+                    fail($sformatf("canc_valid in cycle %0d, %0d cycles after the core reset, before the first output block can start (cycle %0d); canc_valid must stay low until the first strobe of the first block",
+                                   core_cycle, core_cycle - core_release, earliest));
+                end else if (hop_grid_known) begin
+                    offsets.push_back(400);
+                    foreach (offsets_written[i]) begin
+                        if (effective_offset(offsets_written[i]) != offsets[offsets.size() - 1]) begin
+                            offsets.push_back(effective_offset(offsets_written[i]));
+                        end
+                    end
+                    matched = 1'b0;
+                    listed  = "";
+                    foreach (offsets[i]) begin
+                        for (int hop = core_cycle / HOP_CYCLES - 1; hop <= core_cycle / HOP_CYCLES; hop++) begin
+                            if (strobe_at_or_after(hop * HOP_CYCLES + offsets[i]) == core_cycle) begin
+                                matched = 1'b1;
+                            end
+                        end
+                        listed = {listed, $sformatf(" %0d", offsets[i])};
+                    end
+                    if (!matched) begin
+                        fail($sformatf("first canc_valid after the core reset at hop cycle %0d, not the first output strobe at or after CANC_OFFSET (%s); canc_valid must stay low until the first strobe of the first block",
+                                       modulo(core_cycle, HOP_CYCLES), listed.substr(1, listed.len() - 1)));
+                    end else begin
+                        pass_check();
+                    end
+                end else begin
+                    pass_check();
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------
     // Spectrum of the reference, once per hop
     // ------------------------------------------------------------
     always @(negedge core_clk) begin
@@ -1146,7 +1251,8 @@ module sobralia_tb;
         restart_link(4.0, "bit slip");
         wait_cycles(HOP_CYCLES);
 
-        // Overflow: active lanes with the link disabled
+        // Active lanes with the link disabled wait for a new ILAS, their words
+        // discarded, so no buffer overflows
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         write_control(CONTROL_CANC);
         wait_cycles(100);
@@ -1156,8 +1262,9 @@ module sobralia_tb;
         wait_cycles(12 * MULTIFRAME_CYCLES);
         expect_true(!dac.running, "link released with link_enable 0");
         read_status(value);
-        expect_true((value & STATUS_OVERFLOW) == STATUS_OVERFLOW,
-                    $sformatf("overflow flags %08h after buffers filled with the link disabled", value));
+        expect_true((value & STATUS_OVERFLOW) == 0,
+                    $sformatf("overflow flags %08h with the link disabled at the RELEASE phase; the lanes must wait for a new ILAS with their words discarded",
+                              value));
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         write_control(CONTROL_LINK | CONTROL_CANC);
         restart_link(4.0, "overflow");
@@ -1807,6 +1914,339 @@ module sobralia_tb;
     endtask
 
     // ------------------------------------------------------------
+    // Link stops while loops run
+    // ------------------------------------------------------------
+    function automatic void stop_settings(input int d, input int settle);
+        default_settings(d, 400);
+        for (int t = 0; t < TAPS; t++) begin
+            settings.theta[t] = $urandom % 1024;
+        end
+        settings.settle     = settle;
+        settings.lambda     = 2;
+        settings.energy_min = 0;
+        settings.delta      = 32'h1000;
+        path_model::make_p(settings.theta, real'(settings.delta) / 256.0, settings.p);
+        set_analog(settings.theta);
+        note($sformatf("THETA %0d %0d %0d %0d, SETTLE %0d", settings.theta[0], settings.theta[1], settings.theta[2],
+                       settings.theta[3], settle));
+    endfunction
+
+    task automatic read_loops(output int count);
+        logic [31:0] value;
+        ring.access.read_register(REG_LOOPS, value);
+        count = int'(value);
+    endtask
+
+    task automatic wait_strobe(input int limit_hops, input string what);
+        int seen;
+        int start;
+        seen  = taps.strobes;
+        start = core_cycle;
+        while (taps.strobes == seen && core_cycle - start < limit_hops * HOP_CYCLES) begin
+            @(negedge core_clk);
+        end
+        expect_true(taps.strobes != seen, $sformatf("no acan_strobe within %0d hops %s", limit_hops, what));
+    endtask
+
+    // First hop after the release whose frame 1 window is fresh
+    task automatic wait_fresh_hop(output int hop);
+        int start;
+        start = core_cycle;
+        wait_hop_cycle(1);
+        while (!hop_fresh[(core_cycle / HOP_CYCLES) % 64] && core_cycle - start < 8 * HOP_CYCLES) begin
+            wait_hop_cycle(1);
+        end
+        hop = core_cycle / HOP_CYCLES;
+        expect_true(hop_fresh[hop % 64], "no fresh frame 1 window within 8 hops of the release");
+    endtask
+
+    // The block of the first fresh hop is the first that carries cancellation
+    task automatic check_fresh_block(input int hop, input string what);
+        wait_until_cycle(strobe_at_or_after((hop + 1) * HOP_CYCLES + effective_offset(settings.canc_offset)) + 900);
+        note($sformatf("%s: first fresh hop %0d (%0d reference samples since the release), block with %0d of %0d samples nonzero",
+                       what, hop, hop_written[hop % 64], receive.block_nonzero[hop % 64], receive.block_sent[hop % 64]));
+        expect_true(receive.block_sent[hop % 64] == 128 && receive.block_nonzero[hop % 64] >= 64,
+                    $sformatf("%s: the block of hop %0d, the first whose frame 1 window is fresh after the release, has %0d nonzero samples of %0d; it must carry the cancellation",
+                              what, hop, receive.block_nonzero[hop % 64], receive.block_sent[hop % 64]));
+    endtask
+
+    // A loop whose reference hop comes after a release needs a fresh frame 1
+    // window, so its step cannot come before its residual hop D hops later
+    task automatic check_step_after_release(input string what);
+        int fresh_hop;
+        int step_hop;
+        wait_fresh_hop(fresh_hop);
+        wait_strobe(fresh_hop + settings.d + settings.settle + 12 - core_cycle / HOP_CYCLES, what);
+        step_hop = core_cycle / HOP_CYCLES;
+        note($sformatf("%s: first tap step in hop %0d, first fresh hop %0d, D %0d", what, step_hop, fresh_hop, settings.d));
+        expect_true(step_hop >= fresh_hop + settings.d,
+                    $sformatf("%s: first tap step after the release in hop %0d, before hop %0d; a loop's reference hop must have a fresh frame 1 window (first in hop %0d) and its residual hop follows D hops later",
+                              what, step_hop, fresh_hop + settings.d, fresh_hop));
+    endtask
+
+    task automatic check_taps_read(input string what);
+        logic [19:0] words [TAPS];
+        words = '{acan_tap0, acan_tap1, acan_tap2, acan_tap3};
+        for (int t = 0; t < TAPS; t++) begin
+            ring.access.check_register(REG_TAP0 + 8'(t), 32'hFFFF_FFFF, 32'(words[t]), what);
+        end
+    endtask
+
+    task automatic test_link_stop();
+        int          loops_before;
+        int          loops_after;
+        int          strobes_before;
+        int          interval;
+        int          step_hop;
+        int          stop_hop;
+        int          fresh_hop;
+        int          checked_before;
+        logic [79:0] held;
+
+        // Loop in progress when the link stops, D 6: the stop comes in the
+        // hop after a loop's reference hop, found from the loop interval
+        stop_settings(6, $urandom % 3);
+        plan_receive();
+        bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        adapt_for_loops(2, 40);
+        wait_strobe(20, "after two loops");
+        step_hop = core_cycle / HOP_CYCLES;
+        interval = step_hop - taps.strobe_cycle[(taps.strobes - 2) % 4096] / HOP_CYCLES;
+        stop_hop = step_hop + interval - 5;
+        note($sformatf("loop interval %0d hops, step in hop %0d, link stopped in hop %0d", interval, step_hop, stop_hop));
+        wait_until_cycle(stop_hop * HOP_CYCLES + 100);
+        write_control(CONTROL_ADAPT | CONTROL_CANC);
+        read_loops(loops_before);
+        strobes_before = taps.strobes;
+        wait_cycles(24 * HOP_CYCLES);
+        read_loops(loops_after);
+        note($sformatf("link stopped 24 hops: LOOPS %0d to %0d, %0d tap strobes", loops_before, loops_after,
+                       taps.strobes - strobes_before));
+        expect_true(loops_after - loops_before == 1 && taps.strobes - strobes_before == 1,
+                    $sformatf("LOOPS rose by %0d and acan_strobe came %0d times in 24 hops with the link stopped; only the loop past its reference hop completes (one loop, one strobe), and no loop starts while the link is stopped",
+                              loops_after - loops_before, taps.strobes - strobes_before));
+        check_taps_read("taps held while the link is stopped");
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        restart_link(4.0, "the stop during a loop");
+        check_step_after_release("release after a loop completed while stopped");
+
+        // Loop waiting for its reference hop when the link stops, SETTLE 1 or 2
+        settings.settle = 1 + $urandom % 2;
+        ring.access.write_register(REG_LOOP, 32'(settings.d | (settings.settle << 4) | (settings.lambda << 8)));
+        ring.access.write_register(REG_COMMIT, 32'd1);
+        adapt_for_loops(loops_after + 3, 40);
+        wait_strobe(20, "before the second stop");
+        write_control(CONTROL_ADAPT | CONTROL_CANC);
+        read_loops(loops_before);
+        strobes_before = taps.strobes;
+        held = {acan_tap3, acan_tap2, acan_tap1, acan_tap0};
+        wait_cycles(8 * HOP_CYCLES);
+        read_loops(loops_after);
+        expect_true(taps.strobes == strobes_before && {acan_tap3, acan_tap2, acan_tap1, acan_tap0} == held &&
+                    loops_after - loops_before <= 1,
+                    $sformatf("%0d tap strobes and LOOPS up by %0d in 8 hops with the link stopped right after a step; a loop without its reference hop waits for the next release",
+                              taps.strobes - strobes_before, loops_after - loops_before));
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        restart_link(4.0, "the stop after a step");
+        check_step_after_release("release with a loop waiting for its reference hop");
+
+        // Stale windows after a release, D 3: adaptation stops while a loop
+        // waits for its residual hop, then the link stops for 3 to 6 hops and
+        // restarts with a new ILAS. CANC_OFFSET 879 keeps the blocks of the hops
+        // before a stop going out after a quick release.
+        stop_settings(3, 0);
+        settings.canc_offset = 879;
+        plan_receive();
+        bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
+        write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+        wait_cycles(16 * HOP_CYCLES);
+        for (int round = 0; round < 3; round++) begin
+            int stop_hops;
+            wait_strobe(12, "before adaptation is turned off");
+            wait_cycles(2 * HOP_CYCLES);
+            write_control(CONTROL_LINK | CONTROL_CANC);
+            wait_cycles(14 * HOP_CYCLES);
+            stop_hops = 3 + $urandom % 4;
+            write_control(CONTROL_CANC);
+            wait_cycles(stop_hops * HOP_CYCLES);
+            checked_before = receive.stale_checked;
+            write_control(CONTROL_LINK | CONTROL_CANC);
+            restart_link(4.0, $sformatf("stop %0d of %0d hops", round, stop_hops));
+            wait_fresh_hop(fresh_hop);
+            check_fresh_block(fresh_hop, $sformatf("restart %0d", round));
+            note($sformatf("restart %0d: %0d samples of stale windows checked for 0 after the release", round,
+                           receive.stale_checked - checked_before));
+            expect_true(receive.stale_checked - checked_before >= 128,
+                        $sformatf("restart %0d: only %0d cancellation samples of stale windows were checked", round,
+                                  receive.stale_checked - checked_before));
+            write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
+            wait_cycles(6 * HOP_CYCLES);
+        end
+
+        // A stop right after a fresh snapshot, with a release before that
+        // hop's block ends: the block is sent as 0 after the release
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        wait_cycles(3 * HOP_CYCLES);
+        wait_hop_cycle(10);
+        stop_hop = core_cycle / HOP_CYCLES;
+        write_control(CONTROL_CANC);
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        checked_before = receive.stale_checked;
+        start_link(1, -1, 0);
+        wait_running(12 * MULTIFRAME_CYCLES, "a quick restart");
+        wait_until_cycle((stop_hop + 2) * HOP_CYCLES + 879);
+        note($sformatf("quick restart: link stopped in hop %0d, released again in cycle %0d, %0d samples checked for 0",
+                       stop_hop, dac.release_cycle, receive.stale_checked - checked_before));
+        expect_true(receive.stale_checked - checked_before >= 64,
+                    $sformatf("quick restart: only %0d samples of blocks from before the stop were checked after the release",
+                              receive.stale_checked - checked_before));
+        wait_fresh_hop(fresh_hop);
+        check_fresh_block(fresh_hop, "quick restart");
+    endtask
+
+    // ------------------------------------------------------------
+    // Release phase, late lanes and the lane receiver
+    // ------------------------------------------------------------
+    task automatic check_status_exact(input logic [31:0] wanted, input string what);
+        logic [31:0] value;
+        read_status(value);
+        expect_true(value == wanted, $sformatf("%s: STATUS %08h, expected %08h", what, value, wanted));
+    endtask
+
+    task automatic check_no_release(input string what);
+        wait_cycles(4 * MULTIFRAME_CYCLES);
+        expect_true(!dac.running, $sformatf("link released %s without a new ILAS; every lane must wait for a new ILAS as after a stop", what));
+    endtask
+
+    task automatic test_link_release();
+        logic [31:0] value;
+        longint      ilas_word;
+        default_settings(2, 400);
+        plan_receive();
+        bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
+        wait_cycles(HOP_CYCLES);
+
+        // RELEASE 109, then 110 to 127, which act as 109
+        release_phase = 109;
+        ring.access.write_register(REG_RELEASE, 32'd109);
+        restart_link(4.0, "a new ILAS with RELEASE 109");
+        for (int written = 110; written < 128; written++) begin
+            ring.access.write_register(REG_RELEASE, 32'(written));
+            ring.access.check_register(REG_RELEASE, 32'hFFFF_FFFF, 32'(written), "RELEASE reads the value written");
+            restart_link(4.0, $sformatf("a new ILAS with RELEASE %0d (a RELEASE above 109 acts as 109)", written));
+        end
+        release_phase = 80;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        restart_link(4.0, "RELEASE back to 80");
+
+        // Late lane: lane 3 starts its ILAS one multiframe after the others.
+        // Every lane then waits for a new ILAS, so no buffer overflows.
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, 3, WORDS_PER_MF);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + MULTIFRAME_CYCLES + release_phase + 1500);
+        check_status_exact(STATUS_LATE_LANE | STATUS_ACTIVE,
+                           "1,500 cycles after the RELEASE phase that found lane 3 late (late lane, no overflow)");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        restart_link(4.0, "a new ILAS after a late lane");
+
+        // link_enable 0 at the RELEASE phase with every lane active
+        write_control(CONTROL_CANC);
+        wait_cycles(100);
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, -1, 0);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + MULTIFRAME_CYCLES + release_phase + 1500);
+        check_status_exact(STATUS_ACTIVE, "1,500 cycles after a RELEASE phase with link_enable 0 (no overflow)");
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        check_no_release("once link_enable is 1");
+        restart_link(4.0, "a new ILAS after link_enable 0 at the RELEASE phase");
+
+        // No lane_sysref since the core reset at the RELEASE phase
+        clocks.sysref_periodic = 1'b0;
+        core_reset(CORE_RESET_NS, 0);
+        wait_cycles(20);
+        ring.access.forget_all();
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        write_control(CONTROL_LINK | CONTROL_CANC);
+        start_link(3, -1, 0);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + 2 * MULTIFRAME_CYCLES + 1500);
+        check_status_exact(STATUS_ACTIVE, "1,500 cycles after a RELEASE phase with no lane_sysref since the core reset (no overflow)");
+        sysref_now();
+        clocks.sysref_periodic = 1'b1;
+        check_no_release("once lane_sysref has come");
+        restart_link(4.0, "a new ILAS after lane_sysref");
+        wait_cycles(HOP_CYCLES);
+
+        // First output block after a core reset at CANC_OFFSET 600 without the
+        // link and 879 with it
+        for (int trial = 0; trial < 2; trial++) begin
+            int seen;
+            clocks.sysref_periodic = 1'b0;
+            core_reset(CORE_RESET_NS, 0);
+            wait_cycles(20);
+            ring.access.forget_all();
+            seen = first_blocks_seen;
+            sysref_now();
+            clocks.sysref_periodic = 1'b1;
+            settings.canc_offset = (trial == 0) ? 600 : 879;
+            receive.canc_offset  = settings.canc_offset;
+            ring.access.write_register(REG_CANC_OFFSET, 32'(settings.canc_offset));
+            if (trial == 1) begin
+                ring.access.write_register(REG_RELEASE, 32'(release_phase));
+                write_control(CONTROL_LINK | CONTROL_CANC);
+                restart_link(4.0, "core reset with CANC_OFFSET 879");
+            end
+            wait_cycles(4 * HOP_CYCLES);
+            expect_true(first_blocks_seen == seen + 1,
+                        $sformatf("no canc_valid within four hops of a core reset with CANC_OFFSET %0d", settings.canc_offset));
+        end
+
+        // Lock offsets 0 to 9 with /R/ as the later character of a word and
+        // D20.0 after it: no character errors, data delivered unchanged
+        ilas_second_octet = 8'h14;
+        for (int trial = 0; trial < 10; trial++) begin
+            int offset [LANES];
+            int count;
+            start_link(6, -1, 0);
+            wait_cycles(12 * 8);
+            lane_rst_n = 4'b0000;
+            for (int lane = 0; lane < LANES; lane++) begin
+                real delay;
+                offset[lane] = (trial + 3 * lane) % 10;
+                delay = lane_phase_ns[lane] + lane_change_ns[lane] - cycle_time(real'(tx_phase_cycles)) -
+                        (real'(10 - offset[lane]) + 0.5) * bit_period_ns;
+                lane_delay_ns[lane] = delay - lane_period_ns * $floor((delay - 1.0) / lane_period_ns);
+            end
+            #(LANE_RESET_NS);
+            fork
+                begin @(negedge lane_clk[0]); lane_rst_n[0] = 1'b1; end
+                begin @(negedge lane_clk[1]); lane_rst_n[1] = 1'b1; end
+                begin @(negedge lane_clk[2]); lane_rst_n[2] = 1'b1; end
+                begin @(negedge lane_clk[3]); lane_rst_n[3] = 1'b1; end
+            join
+            wait_cycles(8 * 8);
+            ring.access.write_register(REG_STATUS, STATUS_STICKY);
+            wait_running(16 * MULTIFRAME_CYCLES, $sformatf("lane resets in CGS, offsets %0d %0d %0d %0d", offset[0],
+                                                          offset[1], offset[2], offset[3]));
+            wait_cycles(HOP_CYCLES / 2);
+            for (int lane = 0; lane < LANES; lane++) begin
+                read_lane_errors(lane, count);
+                expect_true(count == 0,
+                            $sformatf("lane %0d counted %0d errors on an error-free stream, locked with character boundaries at bit offset %0d, /R/ the later character of its word and D20.0 after it",
+                                      lane, count, offset[lane]));
+            end
+            read_status(value);
+            expect_true((value & STATUS_CODE) == 0,
+                        $sformatf("code error flags %08h on an error-free stream, /R/ the later character of its word (offsets %0d %0d %0d %0d)",
+                                  value & STATUS_CODE, offset[0], offset[1], offset[2], offset[3]));
+        end
+        ilas_second_octet = -1;
+    endtask
+
+    // ------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------
     initial begin
@@ -1877,6 +2317,8 @@ module sobralia_tb;
             "settings":      test_settings();
             "idle_gap":      test_idle_gap();
             "ring":          test_ring();
+            "link_stop":     test_link_stop();
+            "link_release":  test_link_release();
             "exact": begin
                 // The same lane_sysref, under output blocks that are compared exactly
                 clocks.sysref_interval = MULTIFRAME_CYCLES;

@@ -269,6 +269,9 @@ package sobralia_tb_pkg;
     // in place of a /K/ where cgs_tail_other is set
     int     cgs_tail_lane      = -1;
     bit     cgs_tail_other [2] = '{1'b0, 1'b0};
+
+    // Octet of the second ILAS frame, after the first /R/, or -1 for the ramp
+    int     ilas_second_octet  = -1;
     int     injected_code      [LANES];
     int     injected_disparity [LANES];
 
@@ -597,6 +600,16 @@ package sobralia_tb_pkg;
     int     tap_word [TAPS];
     int     hop_newest [64];
     bit     hop_grid_known = 1'b0;
+
+    // Fresh windows: a frame 1 whose snapshot follows the 256th reference sample
+    // written since the release, with the link running since then
+    localparam int FRESH_SAMPLES = 256;
+
+    bit     hop_fresh [64];
+    int     hop_written [64];
+    bit     link_seen_running = 1'b0;
+    int     link_stop_cycle   = -1;
+    int     release_reference = 0;
 
     function automatic int history_part(input int index, input bit imaginary);
         if (index < 0 || index <= reference_count - HISTORY_DEPTH) begin
