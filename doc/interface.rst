@@ -118,8 +118,8 @@ CGS            counts consecutive /K/ (K28.5) characters at the locked offset. F
                The first /R/ (K28.0) after that starts ILAS. Any other character before that /R/ clears the
                count, so the lane needs four more /K/ before an /R/ starts ILAS. If /R/ is the later character
                of a word, the receiver moves its offset by one character, so that every later word starts on an
-               even frame. A character that the move passes over enters the running disparity but is not
-               checked.
+               even frame. A character that the move passes over is not checked, and it flips the running
+               disparity if it holds an even number of ones, as an unbalanced code group does.
 ILAS           the four initial lane alignment multiframes. Each starts with /R/ and ends with /A/ (K28.3). The
                word that follows the first /A/ is the first word written to the elastic buffer. After the fourth
                /A/ the lane enters DATA.

@@ -11,8 +11,7 @@ module comma_align (
     output logic [19:0] word,
     output logic        lock,
     output logic        lock_disparity,
-    output logic        skip,
-    output logic [9:0]  skipped
+    output logic        skip_flip
 );
 
     localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
@@ -32,6 +31,8 @@ module comma_align (
     logic        found;
     logic        found_disparity;
     logic [19:0] aligned;
+    logic [18:0] prefix_parity;
+    logic [9:0]  character_even;
 
     // Input registers
     // The search waits until both words of the window were received after the
@@ -99,16 +100,23 @@ module comma_align (
 
     // Character passed over
     // From an offset below ten the realignment moves the boundary forward and the
-    // character after /R/ never reaches the word. It is handed out so that the
-    // running disparity can still follow it.
-    assign skip = realign && (offset[9:0] != 10'd0);
+    // character after /R/ never reaches the word. A valid code group with an even
+    // number of ones (four or six) is unbalanced and flips the running disparity,
+    // so only the parity of the skipped character is taken, from running parities
+    // of the window.
+    assign prefix_parity[0] = window[39];
 
-    always_comb begin
-        skipped = '0;
-        for (int position = 0; position < 10; position++) begin
-            skipped = skipped | ({10{offset[position]}} & window[39-position -: 10]);
-        end
+    for (genvar bit_index = 1; bit_index < 19; bit_index++) begin : parity_chain
+        assign prefix_parity[bit_index] = prefix_parity[bit_index-1] ^ window[39-bit_index];
     end
+
+    assign character_even[0] = !prefix_parity[9];
+
+    for (genvar position = 1; position < 10; position++) begin : parity_select
+        assign character_even[position] = !(prefix_parity[position+9] ^ prefix_parity[position-1]);
+    end
+
+    assign skip_flip = realign && |(offset[9:0] & character_even);
 
     // Aligned word
     always_comb begin

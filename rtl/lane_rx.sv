@@ -79,14 +79,12 @@ module lane_rx (
     logic        lock;
     logic        lock_disparity;
     logic        realign;
-    logic        skip;
-    logic [9:0]  skipped;
+    logic        skip_flip;
 
     logic        disparity;
     logic        disparity_start;
     logic        disparity_middle;
     logic        disparity_end;
-    logic        disparity_skipped;
     logic [7:0]  octet_early;
     logic [7:0]  octet_late;
     logic        control_early;
@@ -173,8 +171,7 @@ module lane_rx (
         .word           (word),
         .lock           (lock),
         .lock_disparity (lock_disparity),
-        .skip           (skip),
-        .skipped        (skipped)
+        .skip_flip      (skip_flip)
     );
 
     // Character decode
@@ -200,24 +197,12 @@ module lane_rx (
         .disparity_out   (disparity_end)
     );
 
-    // Character skipped by a realignment, for its disparity alone
-    dec8b10b decode_skipped (
-        .code            (skipped),
-        .disparity_in    (disparity_end),
-        .octet           (),
-        .control         (),
-        .code_error      (),
-        .disparity_error (),
-        .disparity_out   (disparity_skipped)
-    );
-
+    // A character skipped by a realignment still moves the running disparity
     always_ff @(posedge lane_clk or negedge rst_n) begin
         if (!rst_n) begin
             disparity <= 1'b0;
-        end else if (skip) begin
-            disparity <= disparity_skipped;
         end else begin
-            disparity <= disparity_end;
+            disparity <= disparity_end ^ skip_flip;
         end
     end
 
