@@ -11,6 +11,7 @@
 # the antennas of the repaired nets too.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
 export GRT_REPAIR_ITERATIONS       ?= 400
 
