@@ -2304,7 +2304,7 @@ module sobralia_tb;
         wait (timebase_ready);
         note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns));
         case (test_name)
-            "workload":      test_workload(2, 400, 16, 20.0);
+            "workload":      test_workload(2, 400, 20, 20.0);
             "workload_far": begin
                 // A lane_sysref every multiframe keeps the phase, so the hop grid
                 // must not move
