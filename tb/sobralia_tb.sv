@@ -1160,6 +1160,7 @@ module sobralia_tb;
 
     task automatic test_lane_errors();
         logic [31:0] value;
+        longint      ilas_word;
         int          count;
         int          start [LANES];
         default_settings(2, 400);
@@ -1268,6 +1269,37 @@ module sobralia_tb;
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         write_control(CONTROL_LINK | CONTROL_CANC);
         restart_link(4.0, "overflow");
+        wait_cycles(HOP_CYCLES);
+
+        // Overflow: the lanes arrive just after the RELEASE phase, so the link
+        // is released one multiframe later, when lane 0, four words ahead of the
+        // others, has buffered 15 or 16 words. Its read pointer reaches the lane
+        // too late to free room for the next words, so lane 0 alone drops words,
+        // then disagrees with the others on the DATA flag and the link stops.
+        // Lane 0 is seen active about 22 cycles after the multiframe boundary at
+        // which the transmitter sends the first buffered word, so the phase is
+        // set 5 cycles ahead of that.
+        dac.check_values = 1'b0;
+        release_phase    = 17;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        start_link(3, -1, 0);
+        wait_cycles(12 * 8);
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_phase_ns[lane]  = 0.3 * lane_period_ns;
+            lane_change_ns[lane] = 10.0;
+            lane_delay_ns[lane]  = (lane == 0) ? 1.0 : 1.0 + 4.0 * lane_period_ns;
+        end
+        wait_cycles(3 * MULTIFRAME_CYCLES);
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + 4 * MULTIFRAME_CYCLES + 1500);
+        check_status_exact(STATUS_ACTIVE | 32'h0000_0100,
+                           "lanes arriving just after the RELEASE phase, lane 0 four words ahead (lane 0 overflow, link stopped)");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        release_phase = 80;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        dac.check_values = 1'b1;
+        restart_link(4.0, "the overflow of lane 0");
         wait_cycles(HOP_CYCLES);
 
         // After a stop a lane joins the next release only with a new ILAS. Lanes 0
