@@ -1948,8 +1948,10 @@ module sobralia_tb;
     // ------------------------------------------------------------
     // Link stops while loops run
     // ------------------------------------------------------------
+    // CANC_OFFSET 401 falls on a cadence strobe, so every block starts exactly
+    // at the offset
     function automatic void stop_settings(input int d, input int settle);
-        default_settings(d, 400);
+        default_settings(d, 401);
         for (int t = 0; t < TAPS; t++) begin
             settings.theta[t] = $urandom % 1024;
         end
@@ -2003,17 +2005,26 @@ module sobralia_tb;
     endtask
 
     // A loop whose reference hop comes after a release needs a fresh frame 1
-    // window, so its step cannot come before its residual hop D hops later
-    task automatic check_step_after_release(input string what);
+    // window, so its step cannot come before its residual hop D hops later.
+    // The weights were last changed long before, so without a correction ahead
+    // of it the reference hop is the first fresh one, and the step then comes
+    // two hops after the residual hop.
+    task automatic check_step_after_release(input string what, input bit exact);
         int fresh_hop;
         int step_hop;
         wait_fresh_hop(fresh_hop);
+        check_fresh_block(fresh_hop, what);
         wait_strobe(fresh_hop + settings.d + settings.settle + 12 - core_cycle / HOP_CYCLES, what);
         step_hop = core_cycle / HOP_CYCLES;
         note($sformatf("%s: first tap step in hop %0d, first fresh hop %0d, D %0d", what, step_hop, fresh_hop, settings.d));
         expect_true(step_hop >= fresh_hop + settings.d,
                     $sformatf("%s: first tap step after the release in hop %0d, before hop %0d; a loop's reference hop must have a fresh frame 1 window (first in hop %0d) and its residual hop follows D hops later",
                               what, step_hop, fresh_hop + settings.d, fresh_hop));
+        if (exact) begin
+            expect_true(step_hop == fresh_hop + settings.d + 2,
+                        $sformatf("%s: first tap step after the release in hop %0d, not in hop %0d; the reference hop must be the first hop with a fresh frame 1 window (hop %0d), with the step two hops after the residual hop",
+                                  what, step_hop, fresh_hop + settings.d + 2, fresh_hop));
+        end
     endtask
 
     task automatic check_taps_read(input string what);
@@ -2061,27 +2072,36 @@ module sobralia_tb;
         check_taps_read("taps held while the link is stopped");
         write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
         restart_link(4.0, "the stop during a loop");
-        check_step_after_release("release after a loop completed while stopped");
+        check_step_after_release("release after a loop completed while stopped", loops_after % 16 != 0);
 
-        // Loop waiting for its reference hop when the link stops, SETTLE 1 or 2
+        // Loop waiting for its reference hop when the link stops, SETTLE 1 or 2.
+        // The weights of the step's loop are in use in the next hop, where the
+        // next loop starts, and its reference hop would start SETTLE hops after
+        // that one. The stop is written in the hop before.
         settings.settle = 1 + $urandom % 2;
         ring.access.write_register(REG_LOOP, 32'(settings.d | (settings.settle << 4) | (settings.lambda << 8)));
         ring.access.write_register(REG_COMMIT, 32'd1);
         adapt_for_loops(loops_after + 3, 40);
         wait_strobe(20, "before the second stop");
+        step_hop = core_cycle / HOP_CYCLES;
+        wait_until_cycle((step_hop + settings.settle) * HOP_CYCLES + 400);
         write_control(CONTROL_ADAPT | CONTROL_CANC);
+        expect_true(link_stop_cycle >= (step_hop + 1) * HOP_CYCLES + 400 &&
+                    link_stop_cycle < (step_hop + settings.settle + 1) * HOP_CYCLES,
+                    $sformatf("second stop in cycle %0d, not between the weights in use in hop %0d and the reference hop %0d",
+                              link_stop_cycle, step_hop + 1, step_hop + settings.settle + 1));
         read_loops(loops_before);
         strobes_before = taps.strobes;
         held = {acan_tap3, acan_tap2, acan_tap1, acan_tap0};
         wait_cycles(8 * HOP_CYCLES);
         read_loops(loops_after);
         expect_true(taps.strobes == strobes_before && {acan_tap3, acan_tap2, acan_tap1, acan_tap0} == held &&
-                    loops_after - loops_before <= 1,
-                    $sformatf("%0d tap strobes and LOOPS up by %0d in 8 hops with the link stopped right after a step; a loop without its reference hop waits for the next release",
+                    loops_after == loops_before,
+                    $sformatf("%0d tap strobes and LOOPS up by %0d in 8 hops with the link stopped while a loop waits for its reference hop; that loop must wait for the next release",
                               taps.strobes - strobes_before, loops_after - loops_before));
         write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
-        restart_link(4.0, "the stop after a step");
-        check_step_after_release("release with a loop waiting for its reference hop");
+        restart_link(4.0, "the stop before a reference hop");
+        check_step_after_release("release with a loop waiting for its reference hop", 1'b1);
 
         // Stale windows after a release, D 3: adaptation stops while a loop
         // waits for its residual hop, then the link stops for 3 to 6 hops and
