@@ -2081,7 +2081,7 @@ module sobralia_tb;
         settings.settle = 1 + $urandom % 2;
         ring.access.write_register(REG_LOOP, 32'(settings.d | (settings.settle << 4) | (settings.lambda << 8)));
         ring.access.write_register(REG_COMMIT, 32'd1);
-        adapt_for_loops(loops_after + 3, 40);
+        adapt_for_loops(loops_after + 2, 40);
         wait_strobe(20, "before the second stop");
         step_hop = core_cycle / HOP_CYCLES;
         wait_until_cycle((step_hop + settings.settle) * HOP_CYCLES + 400);
@@ -2104,9 +2104,10 @@ module sobralia_tb;
         check_step_after_release("release with a loop waiting for its reference hop", 1'b1);
 
         // Stale windows after a release, D 3: adaptation stops while a loop
-        // waits for its residual hop, then the link stops for 3 to 6 hops and
-        // restarts with a new ILAS. CANC_OFFSET 879 keeps the blocks of the hops
-        // before a stop going out after a quick release.
+        // waits for its residual hop, and 8 hops later, once that loop has
+        // completed, the link stops for 3 to 6 hops and restarts with a new
+        // ILAS. CANC_OFFSET 879 keeps the blocks of the hops before a stop going
+        // out after a quick release.
         stop_settings(3, 0);
         settings.canc_offset = 879;
         plan_receive();
@@ -2118,7 +2119,7 @@ module sobralia_tb;
             wait_strobe(12, "before adaptation is turned off");
             wait_cycles(2 * HOP_CYCLES);
             write_control(CONTROL_LINK | CONTROL_CANC);
-            wait_cycles(14 * HOP_CYCLES);
+            wait_cycles(8 * HOP_CYCLES);
             stop_hops = 3 + $urandom % 4;
             write_control(CONTROL_CANC);
             wait_cycles(stop_hops * HOP_CYCLES);
@@ -2133,7 +2134,6 @@ module sobralia_tb;
                         $sformatf("restart %0d: only %0d cancellation samples of stale windows were checked", round,
                                   receive.stale_checked - checked_before));
             write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
-            wait_cycles(6 * HOP_CYCLES);
         end
 
         // A stop right after a fresh snapshot, with a release before that
