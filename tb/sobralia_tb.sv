@@ -2045,6 +2045,35 @@ module sobralia_tb;
         int          fresh_hop;
         int          checked_before;
         logic [79:0] held;
+    // Restart released at hop cycle 553 + shift, so that the 256th reference
+    // sample after the release is written 2,086 cycles later at hop cycle 879,
+    // 0 or 1, just before, in or just after the cycle of a frame 1 snapshot.
+    // Lanes are delayed by two words more than usual, so the earliest one has
+    // buffered no more than 12 words at RELEASE 3 to 5.
+    task automatic restart_near_fresh_edge(input int shift, input string what);
+        longint cgs_word;
+        longint ilas_word;
+        release_phase = 3 + shift;
+        plan_receive();
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        cgs_word  = tx_word_now() + 2;
+        ilas_word = ((cgs_word + WORDS_PER_MF * 3) / WORDS_PER_MF + 1) * WORDS_PER_MF;
+        while ((ilas_word / WORDS_PER_MF) % 8 != 3) begin
+            ilas_word += WORDS_PER_MF;
+        end
+        schedule_link(cgs_word, ilas_word, -1, 0);
+        wait_cycles(12 * 8);
+        randomize_lanes(4.0);
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_delay_ns[lane] += 2.0 * lane_period_ns;
+        end
+        wait_cycles(4 * MULTIFRAME_CYCLES);
+        wait_running(20 * MULTIFRAME_CYCLES, what);
+        expect_true(modulo(dac.release_cycle, HOP_CYCLES) == 553 + shift,
+                    $sformatf("%s: released at hop cycle %0d, not %0d", what, modulo(dac.release_cycle, HOP_CYCLES),
+                              553 + shift));
+    endtask
+
 
         // Loop in progress when the link stops, D 6: the stop comes in the
         // hop after a loop's reference hop, found from the loop interval
@@ -2106,8 +2135,9 @@ module sobralia_tb;
         // Stale windows after a release, D 3: adaptation stops while a loop
         // waits for its residual hop, and 8 hops later, once that loop has
         // completed, the link stops for 3 to 6 hops and restarts with a new
-        // ILAS. CANC_OFFSET 879 keeps the blocks of the hops before a stop going
-        // out after a quick release.
+        // ILAS, each time with the 256th sample since the release one cycle
+        // later against the snapshot. CANC_OFFSET 879 keeps the blocks of the
+        // hops before a stop going out after a quick release.
         stop_settings(3, 0);
         settings.canc_offset = 879;
         plan_receive();
@@ -2125,7 +2155,7 @@ module sobralia_tb;
             wait_cycles(stop_hops * HOP_CYCLES);
             checked_before = receive.stale_checked;
             write_control(CONTROL_LINK | CONTROL_CANC);
-            restart_link(4.0, $sformatf("stop %0d of %0d hops", round, stop_hops));
+            restart_near_fresh_edge(round, $sformatf("stop %0d of %0d hops", round, stop_hops));
             wait_fresh_hop(fresh_hop);
             check_fresh_block(fresh_hop, $sformatf("restart %0d", round));
             note($sformatf("restart %0d: %0d samples of stale windows checked for 0 after the release", round,
@@ -2146,6 +2176,10 @@ module sobralia_tb;
         write_control(CONTROL_LINK | CONTROL_CANC);
         checked_before = receive.stale_checked;
         start_link(1, -1, 0);
+            expect_true(hop_written[fresh_hop % 64] == ((round < 2) ? 256 : 383) &&
+                        hop_written[(fresh_hop - 1) % 64] == ((round < 2) ? 128 : 255),
+                        $sformatf("restart %0d: %0d and %0d reference samples at the last stale and the first fresh snapshot",
+                                  round, hop_written[(fresh_hop - 1) % 64], hop_written[fresh_hop % 64]));
         wait_running(12 * MULTIFRAME_CYCLES, "a quick restart");
         wait_until_cycle((stop_hop + 2) * HOP_CYCLES + 879);
         note($sformatf("quick restart: link stopped in hop %0d, released again in cycle %0d, %0d samples checked for 0",
