@@ -1302,6 +1302,24 @@ module sobralia_tb;
         restart_link(4.0, "the overflow of lane 0");
         wait_cycles(HOP_CYCLES);
 
+        // The transmitter restarts two words into the buffered part of an ILAS,
+        // so every lane becomes active and then inactive again before the
+        // RELEASE phase. The link must release on the next ILAS with its data
+        // intact, and no buffer may overflow.
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, -1, 0);
+        ilas_word = tx_ilas_word[0];
+        while (tx_word_now() < ilas_word + 1) begin
+            @(negedge core_clk);
+        end
+        schedule_link(ilas_word + WORDS_PER_MF + 2, ilas_word + 5 * WORDS_PER_MF, -1, 0);
+        wait_running(16 * MULTIFRAME_CYCLES, "a transmitter restart inside the buffered part of an ILAS");
+        wait_cycles(HOP_CYCLES);
+        read_status(value);
+        expect_true((value & (STATUS_OVERFLOW | STATUS_UNDERFLOW | STATUS_RUNNING)) == STATUS_RUNNING,
+                    $sformatf("status %08h after a transmitter restart inside the buffered part of an ILAS", value));
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+
         // After a stop a lane joins the next release only with a new ILAS. Lanes 0
         // to 2 restart while lane 3 keeps sending data, so the link stays down.
         write_control(CONTROL_CANC);
@@ -2027,24 +2045,6 @@ module sobralia_tb;
         end
     endtask
 
-    task automatic check_taps_read(input string what);
-        logic [19:0] words [TAPS];
-        words = '{acan_tap0, acan_tap1, acan_tap2, acan_tap3};
-        for (int t = 0; t < TAPS; t++) begin
-            ring.access.check_register(REG_TAP0 + 8'(t), 32'hFFFF_FFFF, 32'(words[t]), what);
-        end
-    endtask
-
-    task automatic test_link_stop();
-        int          loops_before;
-        int          loops_after;
-        int          strobes_before;
-        int          interval;
-        int          step_hop;
-        int          stop_hop;
-        int          fresh_hop;
-        int          checked_before;
-        logic [79:0] held;
     // Restart released at hop cycle 553 + shift, so that the 256th reference
     // sample after the release is written 2,086 cycles later at hop cycle 879,
     // 0 or 1, just before, in or just after the cycle of a frame 1 snapshot.
@@ -2074,6 +2074,24 @@ module sobralia_tb;
                               553 + shift));
     endtask
 
+    task automatic check_taps_read(input string what);
+        logic [19:0] words [TAPS];
+        words = '{acan_tap0, acan_tap1, acan_tap2, acan_tap3};
+        for (int t = 0; t < TAPS; t++) begin
+            ring.access.check_register(REG_TAP0 + 8'(t), 32'hFFFF_FFFF, 32'(words[t]), what);
+        end
+    endtask
+
+    task automatic test_link_stop();
+        int          loops_before;
+        int          loops_after;
+        int          strobes_before;
+        int          interval;
+        int          step_hop;
+        int          stop_hop;
+        int          fresh_hop;
+        int          checked_before;
+        logic [79:0] held;
 
         // Loop in progress when the link stops, D 6: the stop comes in the
         // hop after a loop's reference hop, found from the loop interval
@@ -2158,6 +2176,10 @@ module sobralia_tb;
             restart_near_fresh_edge(round, $sformatf("stop %0d of %0d hops", round, stop_hops));
             wait_fresh_hop(fresh_hop);
             check_fresh_block(fresh_hop, $sformatf("restart %0d", round));
+            expect_true(hop_written[fresh_hop % 64] == ((round < 2) ? 256 : 383) &&
+                        hop_written[(fresh_hop - 1) % 64] == ((round < 2) ? 128 : 255),
+                        $sformatf("restart %0d: %0d and %0d reference samples at the last stale and the first fresh snapshot",
+                                  round, hop_written[(fresh_hop - 1) % 64], hop_written[fresh_hop % 64]));
             note($sformatf("restart %0d: %0d samples of stale windows checked for 0 after the release", round,
                            receive.stale_checked - checked_before));
             expect_true(receive.stale_checked - checked_before >= 128,
@@ -2176,10 +2198,6 @@ module sobralia_tb;
         write_control(CONTROL_LINK | CONTROL_CANC);
         checked_before = receive.stale_checked;
         start_link(1, -1, 0);
-            expect_true(hop_written[fresh_hop % 64] == ((round < 2) ? 256 : 383) &&
-                        hop_written[(fresh_hop - 1) % 64] == ((round < 2) ? 128 : 255),
-                        $sformatf("restart %0d: %0d and %0d reference samples at the last stale and the first fresh snapshot",
-                                  round, hop_written[(fresh_hop - 1) % 64], hop_written[fresh_hop % 64]));
         wait_running(12 * MULTIFRAME_CYCLES, "a quick restart");
         wait_until_cycle((stop_hop + 2) * HOP_CYCLES + 879);
         note($sformatf("quick restart: link stopped in hop %0d, released again in cycle %0d, %0d samples checked for 0",
