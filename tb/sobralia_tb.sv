@@ -1160,6 +1160,7 @@ module sobralia_tb;
 
     task automatic test_lane_errors();
         logic [31:0] value;
+        longint      ilas_word;
         int          count;
         int          start [LANES];
         default_settings(2, 400);
@@ -1269,6 +1270,55 @@ module sobralia_tb;
         write_control(CONTROL_LINK | CONTROL_CANC);
         restart_link(4.0, "overflow");
         wait_cycles(HOP_CYCLES);
+
+        // Overflow: the lanes arrive just after the RELEASE phase, so the link
+        // is released one multiframe later, when lane 0, four words ahead of the
+        // others, has buffered 15 or 16 words. Its read pointer reaches the lane
+        // too late to free room for the next words, so lane 0 alone drops words,
+        // then disagrees with the others on the DATA flag and the link stops.
+        // Lane 0 is seen active about 22 cycles after the multiframe boundary at
+        // which the transmitter sends the first buffered word, so the phase is
+        // set 5 cycles ahead of that.
+        dac.check_values = 1'b0;
+        release_phase    = 17;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        start_link(3, -1, 0);
+        wait_cycles(12 * 8);
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_phase_ns[lane]  = 0.3 * lane_period_ns;
+            lane_change_ns[lane] = 10.0;
+            lane_delay_ns[lane]  = (lane == 0) ? 1.0 : 1.0 + 4.0 * lane_period_ns;
+        end
+        wait_cycles(3 * MULTIFRAME_CYCLES);
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + 4 * MULTIFRAME_CYCLES + 1500);
+        check_status_exact(STATUS_ACTIVE | 32'h0000_0100,
+                           "lanes arriving just after the RELEASE phase, lane 0 four words ahead (lane 0 overflow, link stopped)");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        release_phase = 80;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        dac.check_values = 1'b1;
+        restart_link(4.0, "the overflow of lane 0");
+        wait_cycles(HOP_CYCLES);
+
+        // The transmitter restarts two words into the buffered part of an ILAS,
+        // so every lane becomes active and then inactive again before the
+        // RELEASE phase. The link must release on the next ILAS with its data
+        // intact, and no buffer may overflow.
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, -1, 0);
+        ilas_word = tx_ilas_word[0];
+        while (tx_word_now() < ilas_word + 1) begin
+            @(negedge core_clk);
+        end
+        schedule_link(ilas_word + WORDS_PER_MF + 2, ilas_word + 5 * WORDS_PER_MF, -1, 0);
+        wait_running(16 * MULTIFRAME_CYCLES, "a transmitter restart inside the buffered part of an ILAS");
+        wait_cycles(HOP_CYCLES);
+        read_status(value);
+        expect_true((value & (STATUS_OVERFLOW | STATUS_UNDERFLOW | STATUS_RUNNING)) == STATUS_RUNNING,
+                    $sformatf("status %08h after a transmitter restart inside the buffered part of an ILAS", value));
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
 
         // After a stop a lane joins the next release only with a new ILAS. Lanes 0
         // to 2 restart while lane 3 keeps sending data, so the link stays down.
@@ -1916,8 +1966,10 @@ module sobralia_tb;
     // ------------------------------------------------------------
     // Link stops while loops run
     // ------------------------------------------------------------
+    // CANC_OFFSET 401 falls on a cadence strobe, so every block starts exactly
+    // at the offset
     function automatic void stop_settings(input int d, input int settle);
-        default_settings(d, 400);
+        default_settings(d, 401);
         for (int t = 0; t < TAPS; t++) begin
             settings.theta[t] = $urandom % 1024;
         end
@@ -1971,17 +2023,55 @@ module sobralia_tb;
     endtask
 
     // A loop whose reference hop comes after a release needs a fresh frame 1
-    // window, so its step cannot come before its residual hop D hops later
-    task automatic check_step_after_release(input string what);
+    // window, so its step cannot come before its residual hop D hops later.
+    // The weights were last changed long before, so without a correction ahead
+    // of it the reference hop is the first fresh one, and the step then comes
+    // two hops after the residual hop.
+    task automatic check_step_after_release(input string what, input bit exact);
         int fresh_hop;
         int step_hop;
         wait_fresh_hop(fresh_hop);
+        check_fresh_block(fresh_hop, what);
         wait_strobe(fresh_hop + settings.d + settings.settle + 12 - core_cycle / HOP_CYCLES, what);
         step_hop = core_cycle / HOP_CYCLES;
         note($sformatf("%s: first tap step in hop %0d, first fresh hop %0d, D %0d", what, step_hop, fresh_hop, settings.d));
         expect_true(step_hop >= fresh_hop + settings.d,
                     $sformatf("%s: first tap step after the release in hop %0d, before hop %0d; a loop's reference hop must have a fresh frame 1 window (first in hop %0d) and its residual hop follows D hops later",
                               what, step_hop, fresh_hop + settings.d, fresh_hop));
+        if (exact) begin
+            expect_true(step_hop == fresh_hop + settings.d + 2,
+                        $sformatf("%s: first tap step after the release in hop %0d, not in hop %0d; the reference hop must be the first hop with a fresh frame 1 window (hop %0d), with the step two hops after the residual hop",
+                                  what, step_hop, fresh_hop + settings.d + 2, fresh_hop));
+        end
+    endtask
+
+    // Restart released at hop cycle 553 + shift, so that the 256th reference
+    // sample after the release is written 2,086 cycles later at hop cycle 879,
+    // 0 or 1, just before, in or just after the cycle of a frame 1 snapshot.
+    // Lanes are delayed by two words more than usual, so the earliest one has
+    // buffered no more than 12 words at RELEASE 3 to 5.
+    task automatic restart_near_fresh_edge(input int shift, input string what);
+        longint cgs_word;
+        longint ilas_word;
+        release_phase = 3 + shift;
+        plan_receive();
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        cgs_word  = tx_word_now() + 2;
+        ilas_word = ((cgs_word + WORDS_PER_MF * 3) / WORDS_PER_MF + 1) * WORDS_PER_MF;
+        while ((ilas_word / WORDS_PER_MF) % 8 != 3) begin
+            ilas_word += WORDS_PER_MF;
+        end
+        schedule_link(cgs_word, ilas_word, -1, 0);
+        wait_cycles(12 * 8);
+        randomize_lanes(4.0);
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_delay_ns[lane] += 2.0 * lane_period_ns;
+        end
+        wait_cycles(4 * MULTIFRAME_CYCLES);
+        wait_running(20 * MULTIFRAME_CYCLES, what);
+        expect_true(modulo(dac.release_cycle, HOP_CYCLES) == 553 + shift,
+                    $sformatf("%s: released at hop cycle %0d, not %0d", what, modulo(dac.release_cycle, HOP_CYCLES),
+                              553 + shift));
     endtask
 
     task automatic check_taps_read(input string what);
@@ -2029,32 +2119,43 @@ module sobralia_tb;
         check_taps_read("taps held while the link is stopped");
         write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
         restart_link(4.0, "the stop during a loop");
-        check_step_after_release("release after a loop completed while stopped");
+        check_step_after_release("release after a loop completed while stopped", loops_after % 16 != 0);
 
-        // Loop waiting for its reference hop when the link stops, SETTLE 1 or 2
+        // Loop waiting for its reference hop when the link stops, SETTLE 1 or 2.
+        // The weights of the step's loop are in use in the next hop, where the
+        // next loop starts, and its reference hop would start SETTLE hops after
+        // that one. The stop is written in the hop before.
         settings.settle = 1 + $urandom % 2;
         ring.access.write_register(REG_LOOP, 32'(settings.d | (settings.settle << 4) | (settings.lambda << 8)));
         ring.access.write_register(REG_COMMIT, 32'd1);
-        adapt_for_loops(loops_after + 3, 40);
+        adapt_for_loops(loops_after + 2, 40);
         wait_strobe(20, "before the second stop");
+        step_hop = core_cycle / HOP_CYCLES;
+        wait_until_cycle((step_hop + settings.settle) * HOP_CYCLES + 400);
         write_control(CONTROL_ADAPT | CONTROL_CANC);
+        expect_true(link_stop_cycle >= (step_hop + 1) * HOP_CYCLES + 400 &&
+                    link_stop_cycle < (step_hop + settings.settle + 1) * HOP_CYCLES,
+                    $sformatf("second stop in cycle %0d, not between the weights in use in hop %0d and the reference hop %0d",
+                              link_stop_cycle, step_hop + 1, step_hop + settings.settle + 1));
         read_loops(loops_before);
         strobes_before = taps.strobes;
         held = {acan_tap3, acan_tap2, acan_tap1, acan_tap0};
         wait_cycles(8 * HOP_CYCLES);
         read_loops(loops_after);
         expect_true(taps.strobes == strobes_before && {acan_tap3, acan_tap2, acan_tap1, acan_tap0} == held &&
-                    loops_after - loops_before <= 1,
-                    $sformatf("%0d tap strobes and LOOPS up by %0d in 8 hops with the link stopped right after a step; a loop without its reference hop waits for the next release",
+                    loops_after == loops_before,
+                    $sformatf("%0d tap strobes and LOOPS up by %0d in 8 hops with the link stopped while a loop waits for its reference hop; that loop must wait for the next release",
                               taps.strobes - strobes_before, loops_after - loops_before));
         write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
-        restart_link(4.0, "the stop after a step");
-        check_step_after_release("release with a loop waiting for its reference hop");
+        restart_link(4.0, "the stop before a reference hop");
+        check_step_after_release("release with a loop waiting for its reference hop", 1'b1);
 
         // Stale windows after a release, D 3: adaptation stops while a loop
-        // waits for its residual hop, then the link stops for 3 to 6 hops and
-        // restarts with a new ILAS. CANC_OFFSET 879 keeps the blocks of the hops
-        // before a stop going out after a quick release.
+        // waits for its residual hop, and 8 hops later, once that loop has
+        // completed, the link stops for 3 to 6 hops and restarts with a new
+        // ILAS, each time with the 256th sample since the release one cycle
+        // later against the snapshot. CANC_OFFSET 879 keeps the blocks of the
+        // hops before a stop going out after a quick release.
         stop_settings(3, 0);
         settings.canc_offset = 879;
         plan_receive();
@@ -2066,22 +2167,25 @@ module sobralia_tb;
             wait_strobe(12, "before adaptation is turned off");
             wait_cycles(2 * HOP_CYCLES);
             write_control(CONTROL_LINK | CONTROL_CANC);
-            wait_cycles(14 * HOP_CYCLES);
+            wait_cycles(8 * HOP_CYCLES);
             stop_hops = 3 + $urandom % 4;
             write_control(CONTROL_CANC);
             wait_cycles(stop_hops * HOP_CYCLES);
             checked_before = receive.stale_checked;
             write_control(CONTROL_LINK | CONTROL_CANC);
-            restart_link(4.0, $sformatf("stop %0d of %0d hops", round, stop_hops));
+            restart_near_fresh_edge(round, $sformatf("stop %0d of %0d hops", round, stop_hops));
             wait_fresh_hop(fresh_hop);
             check_fresh_block(fresh_hop, $sformatf("restart %0d", round));
+            expect_true(hop_written[fresh_hop % 64] == ((round < 2) ? 256 : 383) &&
+                        hop_written[(fresh_hop - 1) % 64] == ((round < 2) ? 128 : 255),
+                        $sformatf("restart %0d: %0d and %0d reference samples at the last stale and the first fresh snapshot",
+                                  round, hop_written[(fresh_hop - 1) % 64], hop_written[fresh_hop % 64]));
             note($sformatf("restart %0d: %0d samples of stale windows checked for 0 after the release", round,
                            receive.stale_checked - checked_before));
             expect_true(receive.stale_checked - checked_before >= 128,
                         $sformatf("restart %0d: only %0d cancellation samples of stale windows were checked", round,
                                   receive.stale_checked - checked_before));
             write_control(CONTROL_LINK | CONTROL_ADAPT | CONTROL_CANC);
-            wait_cycles(6 * HOP_CYCLES);
         end
 
         // A stop right after a fresh snapshot, with a release before that
@@ -2304,7 +2408,7 @@ module sobralia_tb;
         wait (timebase_ready);
         note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns));
         case (test_name)
-            "workload":      test_workload(2, 400, 16, 20.0);
+            "workload":      test_workload(2, 400, 20, 20.0);
             "workload_far": begin
                 // A lane_sysref every multiframe keeps the phase, so the hop grid
                 // must not move
