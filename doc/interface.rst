@@ -168,10 +168,12 @@ whose count from release, taken modulo 55, is 0, 6, 13, 20, 27, 34, 41 or 48. If
 lane became active another lane is still inactive or empty, that lane is late: STATUS.late_lane is set, the link is not
 released, and it waits for a new ILAS on every lane as after a stop. The link waits in the same way when CONTROL.link_enable
 is 0, or no ``lane_sysref`` pulse has been seen since the core reset, at that phase with every lane active. STATUS.late_lane
-is set only for a late lane. The words of the waiting lanes are discarded and no overflow is reported. Waiting for a later
-phase would overflow the earliest lane's buffer and move the latency by a multiframe. Firmware sets RELEASE so that every
-lane has arrived before it and the earliest has buffered no more than 12 words. The block has no SYNC~ output, so firmware
-has the transmitter send CGS and a new ILAS after a stop or a late lane, which STATUS shows.
+is set only for a late lane. The words of the waiting lanes are discarded and no overflow is reported. A lane that was
+inactive at that phase and becomes active before the next RELEASE phase belongs to the same ILAS, so its words are
+discarded too. Waiting for a later phase would overflow the earliest lane's buffer and move the latency by a multiframe.
+Firmware sets RELEASE so that every lane has arrived before it and the earliest has buffered no more than 12 words. The
+block has no SYNC~ output, so firmware has the transmitter send CGS and a new ILAS after a stop or a late lane, which
+STATUS shows.
 
 While ILAS words are read, no sample is produced. Each read DATA word gives two samples. The link stops (no more samples)
 when a lane becomes inactive, when a lane reset or the core reset is asserted, when a buffer underflows, when

@@ -20,6 +20,7 @@ module ebuf_read (
     input  logic        read,
     input  logic        stop,
     input  logic        release_missed,
+    input  logic        release_phase,
     output logic        ready,
     output logic        armed,
     output logic        in_reset,
@@ -35,7 +36,8 @@ module ebuf_read (
     typedef enum logic [1:0] {
         STALE = 2'd0,
         WAIT  = 2'd1,
-        ARMED = 2'd2
+        ARMED = 2'd2,
+        LATE  = 2'd3
     } state_t;
 
     function automatic logic [4:0] to_gray5(input logic [4:0] value);
@@ -141,7 +143,11 @@ module ebuf_read (
 
     // Participation
     // A lane takes part in a release only after it has been seen inactive and then
-    // active again. Until then its words are discarded.
+    // active again. Until then its words are discarded. A lane still inactive at a
+    // RELEASE phase that passes without a release is late. An activation before
+    // the next phase belongs to the same ILAS and is discarded too (LATE), since a
+    // lane left to arm then filled its buffer until that phase. A new ILAS takes
+    // four multiframes, so a later activation is a new one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STALE;
@@ -155,8 +161,17 @@ module ebuf_read (
                     end
                 end
                 WAIT: begin
-                    if (active) begin
+                    if (release_missed) begin
+                        state <= LATE;
+                    end else if (active) begin
                         state <= ARMED;
+                    end
+                end
+                LATE: begin
+                    if (active) begin
+                        state <= STALE;
+                    end else if (release_phase) begin
+                        state <= WAIT;
                     end
                 end
                 ARMED: begin
@@ -167,9 +182,6 @@ module ebuf_read (
                     end else if (!running && overflow) begin
                         state <= STALE;
                     end
-                end
-                default: begin
-                    state <= STALE;
                 end
             endcase
         end
