@@ -484,8 +484,8 @@ written from the specification by an engineer who did not write the RTL. Its run
 ==================  ========================================================================  =========================
 Run                 Covers                                                                    Figures
 ==================  ========================================================================  =========================
-+test=workload      sustained adaptation with a Wi-Fi-like reference, falling residual        recursion_cycles,
-                    power, taps approaching the fit, activity for power                       hop_cycles
++test=workload      sustained adaptation with a Wi-Fi-like reference over 20 loops, falling   recursion_cycles,
+                    residual power, taps approaching the fit, activity for power              hop_cycles
 +test=workload_far  the same at the other end of the receive-path latency range, with         recursion_cycles
                     matching D and CANC_OFFSET
 +test=restart       20 link restarts with random lane phase and up to four words of skew,     restart_spread_cycles
@@ -493,7 +493,9 @@ Run                 Covers                                                      
 +test=resets        each reset alone in mid-traffic at its minimum length, swept over a ring
                     request and a lane word, an access in the first cycle after each reset,
                     all resets together from a random state
-+test=lane_errors   code and disparity errors, comma loss, buffer overflow and underflow
++test=lane_errors   code and disparity errors, comma loss, buffer overflow of one lane and
+                    underflow, RELEASE phases passed without a release (no overflow), a
+                    transmitter restart inside the buffered part of an ILAS
 +test=settings      P and THETA changed mid-traffic with COMMIT, taps against the model's
                     fit, P written during adaptation
 +test=idle_gap      an idle transmitter and a reference with 47 empty bins, weights and
@@ -506,10 +508,24 @@ Run                 Covers                                                      
                     reference, then 17 blocks, of which five come from windows found from
                     the weights that take that difference to -32752 in the inverse
                     transform
++test=link_stop     link stops in the hop after a reference hop and before one, loops and
+                    taps held while stopped, the reference hop pinned to the first fresh
+                    hop after a release, three restarts that put the 256th reference
+                    sample one cycle before, at and after a frame 1 snapshot
++test=link_release  RELEASE 109 to 127, RELEASE phases passed with a late lane, with
+                    link_enable 0 and with no lane_sysref, /R/ realignment from lock
+                    offsets 0 to 9 with D20.0 after /R/
 ==================  ========================================================================  =========================
 
 Every run checks the DAC path sample by sample against the transmitted stream, with character replacement applied by the
-bench lanes, and carries the single-port conflict assertion. The goals are 3,400 cycles for recursion_cycles, 880 for
+bench lanes, and carries the single-port conflict assertion. Two monitors also run in every run: ``canc_valid`` must stay
+low until the first strobe of the first output block after each core reset, and every sample of a block whose frame 1
+window was not fresh, or after whose snapshot the link stopped, must be 0 (interface specification, sections 2.2 and
+3.5).
+
+The workload run's tap fit check is weak against other seeds. Over seeds 1 to 8 at 20 loops, its largest tap error stays
+at 0.04 to 0.065 while the tolerance narrows with the residual, and it fails on seeds 3 and 7 (taps 1 and 2 by up to
+0.062). The run's own seed passes. The cause (closely spaced taps at DELTA 8, or band-edge bins) is not found. The goals are 3,400 cycles for recursion_cycles, 880 for
 hop_cycles and 1 for restart_spread_cycles. The sign-off command runs the bench on the RTL and on the netlists, with
 coverage and mutants.
 
