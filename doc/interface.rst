@@ -390,8 +390,9 @@ da = rs(P g, 18) as in step 7, dW[k] = -rs(sum over t of A[k, t] da\ :sub:`t`, 1
 
 Both are atomic for the output, because their change is as large as the taps' whole share of the leakage. dW is first
 written to res_window, with residual capture paused. The taps change to a' with ``acan_strobe`` in the cycle after the
-``dac_valid`` of the first reference sample written after frame 1's snapshot in a hop m (in the cycle after frame 1's last
-read if the link is stopped). A sample written at hop cycle 0 belongs to frame 1's window, so it is not that sample. In the gap after the output path's weight reads of hop m, every weight is updated as W[k] = sat16(W[k] + dW[k]),
+``dac_valid`` of the first reference sample written after frame 1's snapshot in a hop m (in the cycle after frame 1's
+last read if the link is stopped). A sample written at hop cycle 0 belongs to frame 1's window, so it is not that
+sample. In the gap after the output path's weight reads of hop m, every weight is updated as W[k] = sat16(W[k] + dW[k]),
 so that frame 1 of hop m + 1, which holds the first block sent with the new taps, is the first to read the new weights.
 Hop m is the first hop that starts after dW is complete. Residual capture resumes after the update.
 
