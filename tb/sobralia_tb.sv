@@ -1158,6 +1158,16 @@ module sobralia_tb;
         count = int'(value & 32'hFFFF);
     endtask
 
+    // Lane 0 four words ahead of the others, with a fixed phase and change time,
+    // so that the arrival cycles do not depend on the seed
+    function automatic void place_lane0_ahead();
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_phase_ns[lane]  = 0.3 * lane_period_ns;
+            lane_change_ns[lane] = 10.0;
+            lane_delay_ns[lane]  = (lane == 0) ? 1.0 : 1.0 + 4.0 * lane_period_ns;
+        end
+    endfunction
+
     task automatic test_lane_errors();
         logic [31:0] value;
         longint      ilas_word;
@@ -1284,11 +1294,7 @@ module sobralia_tb;
         ring.access.write_register(REG_RELEASE, 32'(release_phase));
         start_link(3, -1, 0);
         wait_cycles(12 * 8);
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_phase_ns[lane]  = 0.3 * lane_period_ns;
-            lane_change_ns[lane] = 10.0;
-            lane_delay_ns[lane]  = (lane == 0) ? 1.0 : 1.0 + 4.0 * lane_period_ns;
-        end
+        place_lane0_ahead();
         wait_cycles(3 * MULTIFRAME_CYCLES);
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         ilas_word = tx_ilas_word[0];
@@ -1301,6 +1307,32 @@ module sobralia_tb;
         dac.check_values = 1'b1;
         restart_link(4.0, "the overflow of lane 0");
         wait_cycles(HOP_CYCLES);
+
+        // Lanes across the RELEASE phase: with the same arrival, RELEASE 43 falls
+        // between lane 0, armed about 20 cycles before it, and lanes 1 to 3, active
+        // about 7 cycles after it. Lane 0 makes them late. Their activation belongs
+        // to the ILAS that missed the phase, so their words are discarded and no
+        // buffer overflows before the next phase.
+        dac.check_values = 1'b0;
+        release_phase    = 43;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        start_link(3, -1, 0);
+        wait_cycles(12 * 8);
+        place_lane0_ahead();
+        wait_cycles(3 * MULTIFRAME_CYCLES);
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word)) + MULTIFRAME_CYCLES + release_phase + 1500);
+        check_status_exact(STATUS_ACTIVE | STATUS_LATE_LANE,
+                           "1,500 cycles after a RELEASE phase between lane 0, armed, and lanes 1 to 3, active a few cycles later (late lane, no overflow)");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        release_phase = 80;
+        ring.access.write_register(REG_RELEASE, 32'(release_phase));
+        dac.check_values = 1'b1;
+        restart_link(4.0, "lanes 1 to 3 active just after a missed RELEASE phase");
+        wait_cycles(HOP_CYCLES);
+        ring.access.check_register(REG_STATUS, STATUS_OVERFLOW | STATUS_UNDERFLOW | STATUS_LATE_LANE | STATUS_RUNNING,
+                                   STATUS_RUNNING, "status after a new ILAS that follows a late lane");
 
         // The transmitter restarts two words into the buffered part of an ILAS,
         // so every lane becomes active and then inactive again before the
