@@ -2287,6 +2287,21 @@ module sobralia_tb;
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         restart_link(4.0, "a new ILAS after a late lane");
 
+        // Lane 3 three multiframes late, so it is still inactive at the phase after
+        // the one that found it late. Its ILAS is then a new one. Lanes 0 to 2
+        // resend CGS after the missed phase and their ILAS together with lane 3,
+        // and the link must release on that ILAS.
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, 3, 3 * WORDS_PER_MF);
+        ilas_word = tx_ilas_word[0];
+        wait_until_cycle(int'(tx_word_cycle(ilas_word + 2 * WORDS_PER_MF)) - 8);
+        schedule_link(ilas_word + 2 * WORDS_PER_MF, ilas_word + 3 * WORDS_PER_MF, -1, 0, 4'b0111);
+        wait_running(8 * MULTIFRAME_CYCLES, "lane 3 active two RELEASE phases after the one that found it late, with a new ILAS on lanes 0 to 2");
+        wait_cycles(HOP_CYCLES);
+        check_status_exact(STATUS_LATE_LANE | STATUS_ACTIVE | STATUS_RUNNING,
+                           "lane 3 three multiframes late, then a new ILAS on lanes 0 to 2 beside its first one");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+
         // link_enable 0 at the RELEASE phase with every lane active
         write_control(CONTROL_CANC);
         wait_cycles(100);
