@@ -530,8 +530,9 @@ hop_cycles and 1 for restart_spread_cycles. The sign-off command runs the bench 
 coverage and mutants.
 
 Of the survivors of the sign-off command's default draw of mutants, those listed below change nothing at the ports or
-registers while ``test_mode`` is 0, so no run can catch them. The reasons come from reading the RTL, and mutant
-104 was also simulated with every run but +test=exact_edge.
+registers while ``test_mode`` is 0, so no run can catch them, except 103, which acts only in a case that no run drives.
+The reasons come from reading the RTL, and mutant 104 was also simulated with every run but +test=exact_edge. The
+command sets mutant 92 aside by its own rule.
 
 ======  ==========================  ==========================================================================
 Mutant  Place                       Reason
@@ -544,15 +545,19 @@ Mutant  Place                       Reason
                                     its registers moves.
 90      sram_1p_256x32.sv:25,       A read enable during a write makes the macro write through to its output,
         ref_window                  but the read register loads only in the cycle after a read.
-92      out_stream.sv:157           The reset clears ``sending``, so the first read after it is a block start,
-                                    which sets the index to 1 before the index is used.
-96      lane_rx.sv:280, lane 2      The /A/ count is 0 in SEARCH and CGS, because every way into those states
+96      lane_rx.sv:283, lane 2      The /A/ count is 0 in SEARCH and CGS, because every way into those states
                                     clears it, so the count alone decides the write.
 97      fft_bf2ii.sv:87,            The live flag is 1 in every stage once the first frame after a reset has
         second butterfly over 4     passed. Before that, the extra outputs that the early flag lets through
                                     carry tag 0 from the stage's cleared tag register, and every consumer
                                     takes only tags 1 to 3.
-104     hop_seq.sv:438              A claim of res_window for a fold or correction is granted at the end of
+103     ebuf_read.sv:182, lane 3    An armed lane whose buffer overflows before a release goes back to waiting
+                                    for a new ILAS. Since a RELEASE phase without a release sends every armed
+                                    lane to wait, a buffer fills for at most one multiframe (16 words in 110
+                                    cycles) before a phase, so the branch is reached only if a ``lane_sysref``
+                                    pulse moves the counter between a lane's arming and the phase. No run
+                                    does that.
+104     hop_seq.sv:451              A claim of res_window for a fold or correction is granted at the end of
                                     the next frame 1 instead of at once. dW then completes six cycles after
                                     that hop's schedule goes idle (hop cycle 827 against 821 with the link
                                     running), and the next hop starts only at the next hop cycle 0, so hop m
@@ -560,7 +565,7 @@ Mutant  Place                       Reason
                                     cycles during a fold or correction would delay hop m, and the
                                     specification does not fix the cycle in which dW completes, so no check
                                     can tell which hop is right.
-106     fitter.sv:845               The held sum is used in the first advancing cycle after its load, and it
+106     fitter.sv:877               The held sum is used in the first advancing cycle after its load, and it
                                     loads only in advancing cycles, so the extra loads come after each use.
 ======  ==========================  ==========================================================================
 
