@@ -11,26 +11,7 @@ estimate_parasitics -global_routing
 report_slack "at global route"
 report_design_rules "at global route" $fanout_limit
 
-# Cells under a first route over capacity
-# Run 29's first route overflowed 79 tracks on Metal4 and Metal5 in the
-# northwest corner, x = 65 to 122 um and y = 1,670 to 1,792 um, where
-# 155 cells of lane 1's receiver had been placed among lane 0's (run 26:
-# 26 cells, 1 overflow). The cells under the overflowing gcells and a
-# margin round them are legalized out from under them, and their nets
-# routed again, before any repair.
-set first_rounds 0
-for {set round 1} {$round <= 3 && [route_overflow "at global route, round $round"] > 0} {incr round} {
-    global_route -start_incremental -allow_congestion
-    timed_step "cells out of the first route's overflow, round $round" {
-        move_changed_cells_out [dict create] 7.2
-    }
-    global_route -end_incremental -allow_congestion -verbose
-    set first_rounds $round
-}
-if {$first_rounds > 0} {
-    estimate_parasitics -global_routing
-    report_slack "after the first route's overflow"
-}
+route_overflow "at global route"
 
 # ================================================================
 # Timing and design-rule repair

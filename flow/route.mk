@@ -11,9 +11,6 @@
 # the antennas of the repaired nets too.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# The first route may end over capacity; post_grt.tcl moves the cells
-# out from under the overflowing gcells and routes their nets again.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/post_grt.tcl
 export GRT_REPAIR_ITERATIONS       ?= 400
