@@ -10,7 +10,6 @@ set fanout_limit 8
 estimate_parasitics -global_routing
 report_slack "at global route"
 report_design_rules "at global route" $fanout_limit
-
 route_overflow "at global route"
 
 # ================================================================
