@@ -11,99 +11,67 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Routed layout of run 23: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
+![Routed layout of run 26: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
 
-The picture is run 23's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
+The picture is run 26's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
 placement and core clock tree). The block is **not signed off**: the open items, each with its figure, are in
 `signoff/pending` and `runs/runs.rst`.
 
 ## Status
 
-The RTL was frozen at commit a744192 (`rtl/`, FIT_MACS = 2). Four changes followed, each with its reason from sign-off:
-the core reset synchronizer's first stage now feeds one second stage, whose twelve release copies follow it (run 4's
-crossings check; commit 3b7133c), so the core reset ends three core cycles after release; the fitter's operand selects
-hang on `select_count`, a copy of its step count beside the P registers (run 10's worst path; commit 64992ad); and the
-register file executes a ring request two cycles after copying it, so that its read select is a two-cycle path, and the
-estimator squares each part of X without inverting it first (run 18's two worst families; commit ea0f5c8). The outline
-is fixed in the flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section
-7.1).
+The RTL was frozen at commit a744192 (`rtl/`, FIT_MACS = 2). The changes since then, each with its reason, are the core
+reset synchronizer's single second stage (commit 3b7133c), the fitter's operand selects on `select_count` (64992ad), the
+register file's two-cycle read and the estimator's squarer without sign inversion (ea0f5c8), and the mends of six faults
+at the ports (commits 9752e51 to 57ebf01, `runs/runs.rst` section 16): no loop starts while the link is stopped, no
+cancellation sample after a release is computed from reference samples of before it, `canc_valid` starts with the first
+block, RELEASE above 109 acts as 109, a RELEASE phase without a release sends every lane to wait for a new ILAS without
+overflow, and a character skipped by the /R/ realignment still moves the running disparity. The interface
+specification states each rule, and the bench checks each one (`+test=link_stop`, `+test=link_release`, two monitors in
+every run). The outline is fixed in the flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um
+(doc/plan.rst, section 7.1); the mends raised the starting utilization to 54.1%.
 
-Release 1.1 (below) is run 10, `make signoff` at commit 939408c. Since then the flow maps the datapath's carry
-networks as Brent-Kung trees (commit c95a7ef, `runs/runs.rst` section 14), splits the clock gates after global
-placement, puts the SRAM inputs' hold delay cells in at placement, and places ref_bins R180 so that X leaves it at the
-end nearer the estimator (commits 9ce959e and e81ff99, section 15). Run 23, `make signoff` at commit e81ff99, reads
--0.176 ns of setup (the |X|^2 term), the best of any run, but misses hold by 0.133 ns, the lane 0 elastic buffer's
-5.0 ns bound by 0.072 ns and the core clock's skew (0.676 ns), so release 1.1 stays the release. The flow at the head
-of `main` is run 23's.
+Run 26 is the layout of these mends up to commit c27cc52, with the flow of the head of `main`; it was judged by the
+sign-off command from a checkout of commit ce0ced9 (`-D flow=` run 26's work folder) and by the project checks. The head's RTL
+differs from it in one state of the elastic buffer's read side (commit 57ebf01: a lane still in its ILAS at a missed
+RELEASE phase discards its activation until the next phase), which run 29 was to lay out. Run 29 stopped in its first
+global route with 79 overflows in the northwest corner, where placement had put part of lane 1's receiver among lane
+0's, so the head's RTL is not laid out yet. Release 1.1 (run 10, RTL of commit 3b7133c, below) is the last release; its
+RTL has the six port faults that the head mends.
 
 ## Targets and measured results
 
-The table gives each target of the Sobralia-SIC requirements against release 1.1, run 10's final database, from
-`make signoff` in the clone at commit 939408c (the sign-off command and the project checks), unless the source says
-otherwise.
+The table gives each target of the Sobralia-SIC requirements against run 26's final database (judged by the sign-off
+command from a checkout of commit ce0ced9 and by the project checks, `runs/runs.rst` section 16) and against release 1.1, run
+10's final database (`make signoff` in its clone at commit 939408c), unless the source says otherwise.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup at the slow corner, routed (func and shift) | >= 0 | -0.522 ns on 47 endpoints, TNS -5.33 ns (missed; shift met) | run 10, sign-off `slack` |
-| Hold at slow and fast corners, routed | >= 0 | +0.008 ns (fast, both modes); every corner met | run 10, sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.345 ns, 0.573 ns over every sink, SRAM clock pins 0.109 ns ahead to 0.049 ns behind the mean (fast 1.193 ns, 0.351 ns) | run 10, project clock report |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.164 ns and 0.457 ns (lane_clk0); lane_clk1 0.263 ns | run 10, project clock report |
-| Clock-pin slew at the typical corner | 150 ps | 123.7 ps at worst | run 10, sign-off `clocks` |
-| Slew, capacitance, fanout | none over | none over; every port has a buffer | run 10, sign-off `electrical` |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.21 ns, 0.59 ns (slow); both corners pass | run 10, project Gray-bus report |
-| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | bench `+test=restart`, project restart report |
-| Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | bench `+test=workload`, sign-off `goals` |
-| Hop span | 880 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
-| Static IR drop per rail | 3% | 0.18% (2.21 mV) on VDD, 2.14 mV on VSS; power 167.0 mW in the workload run | run 10, sign-off `ir`, `power` |
-| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 62.2% of the core placed | run 10, sign-off `goals`, project utilization |
-| Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 5 ps | run 10, `make model-check` |
-| Cells | about 32,000 (estimate) | 85,917 logic cells without buffers, ties and macros | run 4 synthesis (RTL of release 1.1) |
+| Target | Limit | Run 26 (RTL of commit c27cc52) | Release 1.1 (run 10) | Source |
+|---|---|---|---|---|
+| Setup at the slow corner, routed (func and shift) | >= 0 | -0.187 ns on 36 endpoints, TNS -2.62 ns (missed; shift met) | -0.522 ns on 47 endpoints (missed) | sign-off `slack` |
+| Hold at slow and fast corners, routed | >= 0 | -0.182 ns slow, -0.071 ns fast, both modes (missed) | +0.008 ns (met) | sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.735 ns, 0.953 ns (missed; fast 1.350 ns, 0.509 ns) | 2.345 ns, 0.573 ns (met) | project clock report |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.068 ns and 0.366 ns (met) | at most 1.164 ns and 0.457 ns (met) | project clock report |
+| Clock-pin slew at the typical corner, port skew | 150 ps, budgets | met | met | sign-off `clocks` |
+| Slew, capacitance, fanout | none over | 2 pins over their slew limit (bin_mult, 2.663 ns against 2.507 ns) | none over | sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.254 ns, 0.598 ns (slow); both corners pass | at most 0.21 ns, 0.59 ns | project Gray-bus report |
+| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | 0 cycles | bench `+test=restart` of the head, project restart report |
+| Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | 2,540 cycles | bench `+test=workload`, sign-off `goals` |
+| Hop span | 880 cycles | 863 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
+| Static IR drop per rail | 3% | 0.166% (1.99 mV) on VSS, 0.136% on VDD; 172.7 mW in the workload run | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
+| DRC and LVS | clean | DRC not ended (the decks that ended found no error); LVS passes | clean | sign-off `drc`, `lvs` |
+| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 54.1% at the start, 66.2% of the core placed | 62.2% placed | sign-off `goals`, project utilization |
+| Timing models against the block | 3% or 10 ps | not run | 76 of 76 rows agree, worst 5 ps | `make model-check` |
+| Cells | about 32,000 (estimate) | 89,362 logic cells without buffers, ties and macros | 85,917 | synthesis |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but a loop's
 new weights would come into use only in hop c + 5, about 4,300 cycles after t0 (4,272 + Lw + a, Sobralia-SIC Plan,
-section 6.3), over the limit, so FIT_MACS = 2 is used. The
-customer's cell estimate is exceeded by the arithmetic that the specification fixes, on a kit without adder cells.
+section 6.3), over the limit, so FIT_MACS = 2 is used. The customer's cell estimate is exceeded by the arithmetic that
+the specification fixes, on a kit without adder cells.
 
-Runs 11 to 14 gave these figures with RTL that is not in `rtl/`: runs 11 and 12 with commits c512cf9 and 6daf210, now
-taken back, and runs 13 and 14 with the trial RTL of `runs/run14_rtl.patch` (run 13 without its split dH sum), whose fitter
-part is in `rtl/` since commit 64992ad.
-
-| Figure | Run 11 | Run 12 | Run 13 | Run 14 |
-|---|---|---|---|---|
-| Logic cells, synthesis | 91,825 | 91,645 | 90,012 | 90,390 |
-| Setup at placement, ideal clocks | -0.537 ns | +0.051 ns | -0.278 ns | +0.055 ns |
-| Setup after the tree | -0.569 ns | -1.304 ns | -0.761 ns | -0.101 ns |
-| Global route | -1.389 ns after repair; stopped in antenna repair (fixed by commit dba5266) | stopped with 24 overflows | -1.539 ns after repair | -1.954 ns after antenna repair, no overflow |
-| Routed, then after the ECO stage (sign-off slack) | | | | -1.244 ns, then -0.653 ns on 96 endpoints (electrical and clocks pass) |
-
-Runs 15 to 20 (`runs/runs.rst`, section 14) map the carry networks apart; runs 19 and 20 carry changes that were taken
-back or kept as a patch (`runs/run19_rtl.patch`, commit 6b07c43).
-
-| Figure | Run 15 | Run 16 | Run 18 | Run 19 | Run 20 |
-|---|---|---|---|---|---|
-| Commit | 64992ad | c95a7ef (RTL of release 1.1) | 6a95c3b | 2b2a733 | e4dfb2f |
-| Cell area at synthesis, starting utilization | 1,330,576 um2, 53.98% | 1,324,888 um2, 53.83% | as run 15 | 1,331,501 um2, 54.004% (over the check) | as run 15 |
-| Setup at placement, ideal clocks | +0.033 ns | +0.023 ns | as run 15 | +0.066 ns | as run 15 |
-| Setup after the tree | -0.704 ns | -0.600 ns | -0.485 ns | -1.803 ns | -0.884 ns |
-| Global route | stopped (DPL-0036) | stopped by hand | -1.392 ns, no overflow | stopped by hand | -1.708 ns, no overflow |
-| Routed (ECO stage's first timing) | | | -1.303 ns | | -2.135 ns |
-| After the ECO stage | | | -0.824 ns on 41 endpoints, hold -0.357 ns (sign-off slack) | | -2.016 ns, hold -0.151 ns (ECO stage's timing) |
-| Sign-off command, project checks | | | SIGNOFF FAIL, 28 passed (DRC, LVS, rtl among them); core_clk 2.660 ns, skew 0.870 ns (missed) | | |
-
-
-Runs 21 to 24 (`runs/runs.rst`, section 15) carry the register file and squarer changes, then the flow changes. Run 24
-repeats run 23's ECO stage with a change that was taken back (commit 9933135).
-
-| Figure | Run 21 | Run 22 | Run 23 | Run 24 |
-|---|---|---|---|---|
-| Commit | ea0f5c8 | 9ce959e | e81ff99 | f954cf8, ECO stage on run 23's routed database |
-| Cell area at synthesis, starting utilization | 1,328,324 um2, 53.9% | as run 21 | as run 21 | as run 23 |
-| Setup at placement, ideal clocks | +0.073 ns | +0.046 ns | +0.082 ns | |
-| After the tree: setup, hold, core_clk insertion and skew | -1.125 ns, +0.038 ns, 2.424 ns, 0.535 ns | -0.285 ns, -0.020 ns, 2.450 ns, 0.552 ns | +0.045 ns, +0.044 ns, 2.410 ns, 0.502 ns | |
-| Global route | stopped (9 overflows after repair) | stopped (GRT-0116, 8 overflows) | -0.988 ns, no overflow | |
-| Routed (ECO stage's first timing) | | | -1.641 ns | as run 23 |
-| After the ECO stage | | | -0.176 ns on 5 endpoints, hold -0.133 ns (sign-off slack) | -1.018 ns, hold -0.069 ns (ECO stage's timing) |
-| Sign-off command, project checks | | | SIGNOFF FAIL, 28 passed (DRC, LVS, rtl, IR 0.131%, power 166.3 mW among them); core_clk 2.467 ns, skew 0.676 ns (missed); lanes, Gray buses, restart, scan shift, reset and utilization (66.0%) pass | |
+Run 26's gate-level simulation and register match (sign-off `gatesim`, `rtl`) fail against the head's RTL, because its
+netlists lack the head's last mend (commit 57ebf01); the figures of each run since run 4 are in `runs/runs.rst`, and the
+trial changes kept as patches apply to the commits that they name there: `runs/run14_rtl.patch` to commit 33d7ba5,
+`runs/run19_rtl.patch` to commit 6a95c3b and `runs/run27_flow.patch` to commit c27cc52. None of them is part of the build
+or CI.
 
 ## Release 1.1
 
@@ -123,7 +91,9 @@ release bars allow nothing open. These items are open, each with its figure and 
 - rtl: a fault of the sign-off command's register matching on run 10's netlist (equivalence to the synthesized netlist
   stands in). The check passes on run 18's final netlist (6 of 6), so the item is no longer in `signoff/pending`.
 
-Release 1.0 (commit 0c826f4, run 9) also had one internal net over its slew limit, which release 1.1 repairs.
+Release 1.0 (commit 0c826f4, run 9) also had one internal net over its slew limit, which release 1.1 repairs. The RTL of
+both releases has the six port faults that the head mends (Status above), so neither follows the interface
+specification's link-stop, release and output rules.
 
 Known limitations: the model's arcs hold for inputs driven like the specification's ports (an `sg13g2_buf_4`), and
 `lane_sysref` is the most sensitive to another driver (doc/integration.rst, section 10); the SPEF corners are the kit's
