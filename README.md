@@ -57,7 +57,7 @@ command from a checkout of commit ce0ced9 and by the project checks, `runs/runs.
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | 2,540 cycles | bench `+test=workload`, sign-off `goals` |
 | Hop span | 880 cycles | 863 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
 | Static IR drop per rail | 3% | 0.166% (1.99 mV) on VSS, 0.136% on VDD; 172.7 mW in the workload run | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
-| DRC and LVS | clean | DRC not ended (the decks that ended found no error); LVS passes | clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | both pass (DRC 5,285 s) | clean | sign-off `drc`, `lvs` |
 | Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 54.1% at the start, 66.2% of the core placed | 62.2% placed | sign-off `goals`, project utilization |
 | Timing models against the block | 3% or 10 ps | not run | 76 of 76 rows agree, worst 5 ps | `make model-check` |
 | Cells | about 32,000 (estimate) | 89,362 logic cells without buffers, ties and macros | 85,917 | synthesis |
