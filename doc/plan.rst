@@ -368,6 +368,14 @@ half of what it needs, and the engine's remaining cells take the rows east of th
 and the engine output, the estimator and fitter by spectra, weights and res_window, and out_stream in out_buf's pin
 channel. The core-side registers of each elastic buffer sit at the south edge of the lane band below their lane.
 
+Each lane's receiver (its registers and the logic that feeds them) is held to its quarter of the lane band during global
+placement, and the rest of the design is kept out of the band. Without the four regions the placer drew the receivers
+west, towards the link's read side, and mixed them, and global routing overflowed where two lanes met (run 29). The
+regions are removed after global placement, so that the clock trees and the repairs place their buffers freely. Each
+region is as tall as the largest lane needs at 0.78, the density that global placement sets for the rest of the design,
+with a tenth added for gate copies and buffers: 132.3 um at the head's netlist. A band held at the lanes' own 0.65 left
+the rest of the design denser, and global routing overflowed in the channel above ref_bins (run 30's first attempt).
+
 The SRAM hold (section 8.2) needs delay cells on about 520 macro inputs. A reserve of 900 cells of 16.33 um\ :sup:`2`
 (``sg13g2_dlygate4sd3_1``), 14,700 um\ :sup:`2`, is 1.7% of the 840,000 um\ :sup:`2` of free rows, and it is placed in
 the pin channels next to the macros.
@@ -392,8 +400,11 @@ in the west column, where no macro blocks Metal4, to mid-height (y = 792 um), an
 centre at x = 950 um, 1,742 um in all. A tree built by the flow takes the clock from the centre to every sink.
 
 Each clock gate is split in the flow into copies that clock at most four registers within 40 um, each copy at the centre
-of its group and sharing the gate's clock, enable and test enable. The split is made after global placement, so that the
-copies are legalized with the other cells, and the tree stage splits again only where registers moved apart since. The copies are sinks of the same tree as the ungated
+of its group and sharing the gate's clock, enable and test enable. The split is made on a first placement without
+timing, before global placement, so that the placer leaves room for every copy beside its registers. Split after global
+placement, the copies of the dH dividers found the rows beside their registers 95% full and were legalized up to 250 um
+away (run 26). A gate whose registers moved apart in global placement is split again after it, and again at the tree
+stage. The copies are sinks of the same tree as the ungated
 registers, so a gated register is one gate below the tree's leaves and an ungated one directly on them, and no gated
 branch has a subtree of its own for the rest of the tree to wait for. A copy's output then stays under 150 ps of slew at
 the typical corner. The leaves that still arrive more than 0.25 ns ahead of the latest ones get up to three buffers in

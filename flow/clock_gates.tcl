@@ -16,9 +16,9 @@
 # rows that the tree and hold buffers had filled, 26 copies of run 18
 # were legalized 80 to 250 um from their registers, and the ECO stage
 # then buffered their clock nets (36 buffers, core clock skew 0.87 ns).
-# The tree stage sources this file again for gates whose registers
-# moved apart since (gate_keep_placed 1 leaves every other gate where
-# it was legalized).
+# Later steps source this file again for gates whose registers moved
+# apart or away since (gate_keep_placed 1 leaves every gate within
+# CLOCK_GATE_SPAN of its registers' centre where it was placed).
 proc split_by_place {loads limit span} {
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
@@ -67,7 +67,11 @@ foreach inst $gates {
     if {![llength $loads]} continue
 
     set groups [split_by_place $loads $gate_limit $gate_span]
-    if {[llength $groups] == 1 && $gate_keep_placed} continue
+    if {[llength $groups] == 1 && $gate_keep_placed} {
+        lassign [group_centre [lindex $groups 0]] x y
+        lassign [$inst getLocation] gate_x gate_y
+        if {abs($gate_x - $x) + abs($gate_y - $y) <= $gate_span} continue
+    }
     set suffix 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
         set group [lindex $groups $index]

@@ -103,7 +103,14 @@ export MAX_ROUTING_LAYER   = Metal5
 # once the cells are legal.
 export PLACE_DENSITY           = 0.62
 export GPL_TIMING_DRIVEN       = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/gpl_prepare.tcl
 export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/post_gpl.tcl
+
+# Ports are buffered once the placement is legal (port_buffers.tcl). A
+# buffer that global placement adds to a lane input belongs to no lane
+# region, so it is kept out of the lane band, and the placer's own repair
+# stopped on one such net (RSZ-2008, wire step options empty).
+export DONT_BUFFER_PORTS       = 1
 export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN      = 0.05
 export HOLD_SLACK_MARGIN       = 0.05

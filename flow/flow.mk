@@ -44,7 +44,8 @@ FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLO
                    floorplan.tcl make_tracks.tcl fastroute.tcl pdn.tcl)
 GPL_INPUTS       = $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS)/config.mk \
                    $(FLOW_SCRIPTS)/clock.mk \
-                   $(addprefix $(FLOW_SCRIPTS)/,post_gpl.tcl sram_read_flops.tcl clock_gates.tcl scan_stitch.tcl)
+                   $(addprefix $(FLOW_SCRIPTS)/,gpl_prepare.tcl lane_regions.tcl post_gpl.tcl sram_read_flops.tcl \
+                   clock_gates.tcl scan_stitch.tcl)
 RESIZE_INPUTS    = $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS)/config.mk
 PLACE_INPUTS     = $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SCRIPTS)/config.mk \
                    $(FLOW_SCRIPTS)/place_repair.tcl $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/repair.tcl

@@ -13,6 +13,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set halo  40.0
 set gap   [expr {round(($halo + 2.0) * $dbu)}]
 set moved 0
+if {![info exists read_flop_status]} { set read_flop_status PLACED }
 
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
@@ -37,8 +38,9 @@ foreach macro [$block getInsts] {
             set flop [$load getInst]
             if {![[$flop getMaster] isSequential]} continue
             set width [[$flop getMaster] getWidth]
-            $flop setLocation [expr {$pin_x - $width / 2}] $target_y
             $flop setPlacementStatus PLACED
+            $flop setLocation [expr {$pin_x - $width / 2}] $target_y
+            $flop setPlacementStatus $read_flop_status
             incr moved
         }
     }
