@@ -21,8 +21,11 @@ names another run. The port slacks of section 2 are run 8's, whose port paths ru
 is not signed off. Inside the block it misses setup by 0.520 ns on 50 endpoints at the slow corner, and one internal
 net exceeds its slew limit. Run 10 (release 1.1, commit 939408c) differs from run 9 only in its ECO stage: its clock,
 IR and port figures are the same, every slew, capacitance and fanout item passes, setup misses by 0.522 ns on 47
-endpoints, and its models agree with the block on all 76 rows of the model check (worst 5 ps). The figures will be
-replaced by those of the signed-off run.
+endpoints, and its models agree with the block on all 76 rows of the model check (worst 5 ps). Release 1.2 (run 30,
+flow commit 69c758c with the head's RTL, which mends six faults at the ports) replaces the committed views; its clock
+and scan figures are in sections 3 and 8, and its other figures are in the README's table and the run records
+(section 17). Its port slacks, view sizes and model check are not measured yet, so sections 2, 9 and 10 still give
+those of runs 8 to 10. The figures will be replaced by those of the signed-off run.
 
 2 Pins
 ======
@@ -130,19 +133,20 @@ Clock               Functional  Shift    Setup
 ==================  ==========  =======  ===========
 
 The insertion delay of each clock is the arrival of its rising edge at the registers and SRAM clock pins, measured from
-the clock pin without derates. The figures of run 9's final database are given below, at the slow and fast corners
-with the nominal extraction (``runs/run9_clocks.txt``). The targets are 2.7 ns insertion and 0.6 ns skew for
-``core_clk``, and 2.7 ns and 0.5 ns for the lane clocks. Every clock meets them.
+the clock pin without derates. The figures of run 30's final database (release 1.2) are given below, at the slow and
+fast corners with the nominal extraction, as the project's clock report measured them. The targets are 2.7 ns insertion
+and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns for the lane clocks. Every clock meets them except the core
+clock's skew at the slow corner (0.745 ns); run 9 met it with 0.573 ns (``runs/run9_clocks.txt``).
 
 ==============  =======================  ==========  =======================  ==========
 Clock           Slow: min / mean / max   Slow skew   Fast: min / mean / max   Fast skew
 ==============  =======================  ==========  =======================  ==========
-``core_clk``    1.771 / 1.928 / 2.344    0.573       0.842 / 0.928 / 1.194    0.351
-``lane_clk0``   0.706 / 0.863 / 1.164    0.457       0.323 / 0.428 / 0.586    0.263
-``lane_clk1``   0.672 / 0.807 / 0.935    0.263       0.303 / 0.393 / 0.474    0.171
-``lane_clk2``   0.675 / 0.802 / 0.896    0.221       0.314 / 0.382 / 0.442    0.128
-``lane_clk3``   0.753 / 0.854 / 1.086    0.333       0.369 / 0.422 / 0.520    0.152
-``ring_clk``    0.682 / 0.782 / 0.851    0.169       0.356 / 0.397 / 0.430    0.074
+``core_clk``    1.818 / 2.003 / 2.563    0.745       0.883 / 0.972 / 1.400    0.517
+``lane_clk0``   0.663 / 0.756 / 0.855    0.192       0.299 / 0.347 / 0.392    0.093
+``lane_clk1``   0.658 / 0.752 / 0.875    0.218       0.296 / 0.349 / 0.406    0.110
+``lane_clk2``   0.658 / 0.764 / 1.130    0.471       0.293 / 0.351 / 0.511    0.218
+``lane_clk3``   0.665 / 0.754 / 0.907    0.242       0.300 / 0.345 / 0.418    0.118
+``ring_clk``    0.684 / 0.786 / 0.863    0.179       0.355 / 0.404 / 0.445    0.091
 ==============  =======================  ==========  =======================  ==========
 
 The skew of ``core_clk`` at the slow corner, 0.573 ns, leaves 27 ps of the 0.6 ns target. Run 8's ECO stage had put
@@ -168,13 +172,13 @@ Every register is a scan flip-flop on one of 13 chains, and no chain crosses a c
 (``test_mode`` = 1, static) the reset synchronizers pass the reset pins straight to the flip-flops and every clock gate
 is open. With ``scan_en`` = 1 all six clocks shift at 25 MHz (40 ns), and the tester holds every reset released. Each
 ``scan_in`` and ``scan_out`` has 12 ns each way against its chain's clock, counted from the mean register arrival. In
-functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 8's final netlist are listed
-below (12,761 flip-flops). Every chain was shifted in simulation, and its simulated length equals the database's.
+functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 30's final netlist are listed
+below (12,815 flip-flops). Every chain was shifted in simulation, and its simulated length equals the database's.
 
 =========  ==============  =================================
 Chains     Clock           Length (flip-flops)
 =========  ==============  =================================
-0 to 7     ``core_clk``    1,352 each, except chain 7: 1,348
+0 to 7     ``core_clk``    1,359 each, except chain 7: 1,353
 8 to 11    ``lane_clk0``   451 each
            to 3
 12         ``ring_clk``    145

@@ -374,7 +374,7 @@ west, towards the link's read side, and mixed them, and global routing overflowe
 regions are removed after global placement, so that the clock trees and the repairs place their buffers freely. Each
 region is as tall as the largest lane needs at 0.78, the density that global placement sets for the rest of the design,
 with a tenth added for gate copies and buffers: 132.3 um at the head's netlist. A band held at the lanes' own 0.65 left
-the rest of the design denser, and global routing overflowed in the channel above ref_bins (run 30's first attempt).
+the rest of the design denser, and global routing could not clear the channel above ref_bins (trial 31).
 
 The SRAM hold (section 8.2) needs delay cells on about 520 macro inputs. A reserve of 900 cells of 16.33 um\ :sup:`2`
 (``sg13g2_dlygate4sd3_1``), 14,700 um\ :sup:`2`, is 1.7% of the 840,000 um\ :sup:`2` of free rows, and it is placed in
@@ -404,9 +404,9 @@ of its group and sharing the gate's clock, enable and test enable. The split is 
 timing, before global placement, so that the placer leaves room for every copy beside its registers. Split after global
 placement, the copies of the dH dividers found the rows beside their registers 95% full and were legalized up to 250 um
 away (run 26). A gate whose registers moved apart in global placement is split again after it, and again at the tree
-stage. The copies are sinks of the same tree as the ungated
-registers, so a gated register is one gate below the tree's leaves and an ungated one directly on them, and no gated
-branch has a subtree of its own for the rest of the tree to wait for. A copy's output then stays under 150 ps of slew at
+stage. The copies are sinks of the same tree as the ungated registers, so a gated register is one gate below the tree's
+leaves and an ungated one directly on them, and no gated branch has a subtree of its own for the rest of the tree to
+wait for. A copy's output then stays under 150 ps of slew at
 the typical corner. The leaves that still arrive more than 0.25 ns ahead of the latest ones get up to three buffers in
 front of their drivers. The
 farthest sinks are the core-side registers of lane 3 in the north-east, about 3.1 mm from the entry and up to 3.3 mm at

@@ -11,9 +11,9 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Routed layout of run 26: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
+![Routed layout of run 30: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
 
-The picture is run 26's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
+The picture is run 30's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
 placement and core clock tree). The block is **not signed off**: the open items, each with its figure, are in
 `signoff/pending` and `runs/runs.rst`.
 
@@ -30,48 +30,55 @@ specification states each rule, and the bench checks each one (`+test=link_stop`
 every run). The outline is fixed in the flow: a core of 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um
 (doc/plan.rst, section 7.1); the mends raised the starting utilization to 54.1%.
 
-Run 26 is the layout of these mends up to commit c27cc52, with the flow of the head of `main`; it was judged by the
-sign-off command from a checkout of commit ce0ced9 (`-D flow=` run 26's work folder) and by the project checks. The head's RTL
-differs from it in one state of the elastic buffer's read side (commit 57ebf01: a lane still in its ILAS at a missed
-RELEASE phase discards its activation until the next phase), which run 29 was to lay out. Run 29 stopped in its first
-global route with 79 overflows in the northwest corner, where placement had put part of lane 1's receiver among lane
-0's, so the head's RTL is not laid out yet. Release 1.1 (run 10, RTL of commit 3b7133c, below) is the last release; its
-RTL has the six port faults that the head mends.
+Run 30 is the layout of the head's RTL with the flow of commit 69c758c, which holds each lane's receiver to its quarter
+of the lane band and splits the clock gates before global placement, so that the placer leaves room for every copy
+beside its registers (`runs/runs.rst` section 17). It was judged by the sign-off command in the run's clone at that
+commit, in three parts side by side (DRC, LVS and every other check), and by the project checks. Its views and record
+are release 1.2 (below).
 
 ## Targets and measured results
 
-The table gives each target of the Sobralia-SIC requirements against run 26's final database (judged by the sign-off
-command from a checkout of commit ce0ced9 and by the project checks, `runs/runs.rst` section 16) and against release 1.1, run
-10's final database (`make signoff` in its clone at commit 939408c), unless the source says otherwise.
+The table gives each target of the Sobralia-SIC requirements against run 30's final database (release 1.2, `runs/runs.rst`
+section 17) and against release 1.1, run 10's final database (`make signoff` in its clone at commit 939408c), unless the
+source says otherwise.
 
-| Target | Limit | Run 26 (RTL of commit c27cc52) | Release 1.1 (run 10) | Source |
+| Target | Limit | Release 1.2 (run 30) | Release 1.1 (run 10) | Source |
 |---|---|---|---|---|
-| Setup at the slow corner, routed (func and shift) | >= 0 | -0.187 ns on 36 endpoints, TNS -2.62 ns (missed; shift met) | -0.522 ns on 47 endpoints (missed) | sign-off `slack` |
-| Hold at slow and fast corners, routed | >= 0 | -0.182 ns slow, -0.071 ns fast, both modes (missed) | +0.008 ns (met) | sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.735 ns, 0.953 ns (missed; fast 1.350 ns, 0.509 ns) | 2.345 ns, 0.573 ns (met) | project clock report |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.068 ns and 0.366 ns (met) | at most 1.164 ns and 0.457 ns (met) | project clock report |
+| Setup at the slow corner, routed (func and shift) | >= 0 | -0.269 ns on 5 endpoints, TNS -0.38 ns (missed; shift met) | -0.522 ns on 47 endpoints (missed) | sign-off `slack` |
+| Hold at slow and fast corners, routed | >= 0 | -0.168 ns slow, -0.057 ns fast, both modes, 7 endpoints (missed) | +0.008 ns (met) | sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.563 ns, 0.745 ns (skew missed; fast 1.400 ns, 0.517 ns) | 2.345 ns, 0.573 ns (met) | project clock report |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 1.130 ns and 0.471 ns (met) | at most 1.164 ns and 0.457 ns (met) | project clock report |
 | Clock-pin slew at the typical corner, port skew | 150 ps, budgets | met | met | sign-off `clocks` |
-| Slew, capacitance, fanout | none over | 2 pins over their slew limit (bin_mult, 2.663 ns against 2.507 ns) | none over | sign-off `electrical` |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.254 ns, 0.598 ns (slow); both corners pass | at most 0.21 ns, 0.59 ns | project Gray-bus report |
-| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | 0 cycles | bench `+test=restart` of the head, project restart report |
+| Slew, capacitance, fanout | none over | 1 pin over its capacitance limit (300.8 fF against 300 fF) | none over | sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.336 ns (0.540 ns at the stages' clocks), 0.770 ns (slow); both corners pass | at most 0.21 ns, 0.59 ns | project Gray-bus report |
+| Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | 0 cycles | bench `+test=restart`, project restart report |
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | 2,540 cycles | bench `+test=workload`, sign-off `goals` |
 | Hop span | 880 cycles | 863 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
-| Static IR drop per rail | 3% | 0.166% (1.99 mV) on VSS, 0.136% on VDD; 172.7 mW in the workload run | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
-| DRC and LVS | clean | both pass (DRC 5,285 s) | clean | sign-off `drc`, `lvs` |
-| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 54.1% at the start, 66.2% of the core placed | 62.2% placed | sign-off `goals`, project utilization |
+| Static IR drop per rail | 3% | 0.288% (3.45 mV) on VDD, 0.134% on VSS; 182.0 mW in the workload run | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
+| DRC and LVS | clean | LVS passes; DRC not finished when this table was written | clean | sign-off `drc`, `lvs` |
+| Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 54.1% at the start, 66.7% of the core placed | 62.2% placed | sign-off `goals`, project utilization |
 | Timing models against the block | 3% or 10 ps | not run | 76 of 76 rows agree, worst 5 ps | `make model-check` |
-| Cells | about 32,000 (estimate) | 89,362 logic cells without buffers, ties and macros | 85,917 | synthesis |
+| Cells | about 32,000 (estimate) | 89,611 logic cells without buffers, ties and macros | 85,917 | synthesis |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but a loop's
 new weights would come into use only in hop c + 5, about 4,300 cycles after t0 (4,272 + Lw + a, Sobralia-SIC Plan,
 section 6.3), over the limit, so FIT_MACS = 2 is used. The customer's cell estimate is exceeded by the arithmetic that
 the specification fixes, on a kit without adder cells.
 
-Run 26's gate-level simulation and register match (sign-off `gatesim`, `rtl`) fail against the head's RTL, because its
-netlists lack the head's last mend (commit 57ebf01); the figures of each run since run 4 are in `runs/runs.rst`, and the
-trial changes kept as patches apply to the commits that they name there: `runs/run14_rtl.patch` to commit 33d7ba5,
-`runs/run19_rtl.patch` to commit 6a95c3b and `runs/run27_flow.patch` to commit c27cc52. None of them is part of the build
-or CI.
+The register match of the final netlist with the RTL (sign-off `rtl`) fails on 354 registers that it cannot match,
+while the bench passes on both netlists (`gatesim`) and the two netlists are proved equal (`equiv`); the cause is open
+(`signoff/pending`). The figures of each run since run 4 are in `runs/runs.rst`, and the trial changes kept as patches
+apply to the commits that they name there: `runs/run14_rtl.patch` to commit 33d7ba5, `runs/run19_rtl.patch` to commit
+6a95c3b and `runs/run27_flow.patch` to commit c27cc52. None of them is part of the build or CI.
+
+## Release 1.2
+
+Release 1.2 is the block as run 30 built it: the head's RTL (the six port mends), the flow of commit 69c758c, and the
+hand-off views that `make views` built there. The committed LEF and Liberty models are that database's, and
+`runs/signoff.csv` is its record. Run 30 went on from run 29's synthesis and floorplan (the same RTL and scripts),
+copied into a fresh clone of commit 69c758c, stage by stage. It is released **not signed off**, with the open items of
+`signoff/pending`: setup -0.269 ns (a 32-bit counter's carry), hold -0.168 ns on 7 dH divider scan inputs, the core
+clock's skew, one pin over its capacitance limit, and the register match.
 
 ## Release 1.1
 
