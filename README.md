@@ -55,7 +55,7 @@ source says otherwise.
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | 2,540 cycles | bench `+test=workload`, sign-off `goals` |
 | Hop span | 880 cycles | 863 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
 | Static IR drop per rail | 3% | 0.288% (3.45 mV) on VDD, 0.134% on VSS; 182.0 mW in the workload run | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
-| DRC and LVS | clean | LVS passes; DRC not finished when this table was written | clean | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | both pass (DRC 5,364 s) | clean | sign-off `drc`, `lvs` |
 | Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 54.1% at the start, 66.7% of the core placed | 62.2% placed | sign-off `goals`, project utilization |
 | Timing models against the block | 3% or 10 ps | not run | 76 of 76 rows agree, worst 5 ps | `make model-check` |
 | Cells | about 32,000 (estimate) | 89,611 logic cells without buffers, ties and macros | 85,917 | synthesis |
