@@ -409,7 +409,10 @@ wait for. A copy's output then stays under 150 ps of slew at
 the typical corner. A buf_8 drives each cluster of up to eight sinks within 50 um and buf_16 cells the levels above, so
 that the tree's cells leave room in the rows beside dense registers. A leaf whose sinks spread over more than 120 um is
 cut into groups, and each group but the nearest hangs on a copy of the leaf's driver, fed from the same input, so that
-every sink keeps its depth in the tree. The leaves that still arrive more than 0.25 ns ahead of the latest ones get up
+every sink keeps its depth in the tree. The same is done one level up. Where the H-tree's last buffer stands on one
+side of a macro and some of its leaf drivers on the other, leaf drivers more than 300 um apart are cut into groups and
+the far group hangs on a copy of that buffer. The long wire across the macro then feeds one buffer input instead of
+the leaf drivers. The leaves that still arrive more than 0.25 ns ahead of the latest ones get up
 to three buf_2 cells in front of their drivers. The
 farthest sinks are the core-side registers of lane 3 in the north-east, about 3.1 mm from the entry and up to 3.3 mm at
 the corner. The targets at the slow corner are at most 2.7 ns of insertion delay and 0.6 ns of skew, which allows about

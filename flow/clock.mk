@@ -29,6 +29,7 @@ export CTS_TREE_BUFFER        = sg13g2_buf_16
 export CTS_SINK_BUFFER        = sg13g2_buf_8
 export CTS_EXTRA_ARGS        ?=
 export CLOCK_LEAF_SPAN        = 120
+export CLOCK_BRANCH_GAP       = 300
 export CLOCK_GATE_FANOUT      = 4
 export CLOCK_GATE_SPAN        = 40
 export CLOCK_BALANCE_WINDOW   = 0.25

@@ -62,15 +62,19 @@ proc remove_rebuffer_chains {min_length} {
 # runs are then removed and the second pass only sizes, swaps and
 # clones, so that it cannot string new runs. Buffers are not removed
 # while global routing is incremental (remove is 0), because the router
-# then loses track of the merged nets (GRT-0013).
+# then loses track of the merged nets (GRT-0013), and repair_timing's own
+# buffer removal is held off there too: the merged net has no route
+# until the next incremental pass, and one removal on such a net took a
+# trial from -0.048 to -0.885 ns.
 proc repair_setup {iterations {remove 1}} {
+    set options [expr {$remove ? {} : {-skip_buffer_removal}}]
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-        -max_iterations $iterations -match_cell_footprint -verbose
+        -max_iterations $iterations -match_cell_footprint -verbose {*}$options
     if {$remove && [remove_rebuffer_chains $::env(REBUFFER_RUN_LIMIT)] > 0} {
         repair_design -match_cell_footprint
     }
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-        -max_iterations $iterations -skip_buffering -match_cell_footprint -verbose
+        -max_iterations $iterations -skip_buffering -match_cell_footprint -verbose {*}$options
 }
 
 # Runs a step in the caller's scope and logs how long it took

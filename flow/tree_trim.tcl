@@ -56,54 +56,42 @@ foreach net [$block getNets] {
 utl::info FLW 984 "$split clock nets over a fanout of $limit split"
 
 # ================================================================
-# Long leaves
+# Far groups
 # ================================================================
 
-# A leaf cluster can hold registers on both sides of a macro, and its
-# wire then runs around the macro with slow edges. The loads of a net
-# that reaches registers and spreads over more than CLOCK_LEAF_SPAN are
-# cut along the longer side into groups of at most that span; every
-# group but the one nearest the driver gets a copy of the driver at its
-# centre, fed from the driver's own input, so that its sinks keep their
-# depth in the tree. A buffer in series there adds its delay to the far
-# group, whose registers then become the latest sinks of the core tree.
-# Where the input net already has the fanout limit, the group gets a
-# buffer in series after all.
-# The tree builder's dummy loads stay where they are.
-set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
-set split  0
-set copies 0
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf|clkfan)_} [[$driver getInst] getName]]} continue
-    set loads {}
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend loads [list $x $y $iterm]
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { incr sinks }
-    }
-    if {[llength $loads] < 2 || $sinks == 0} continue
+# Loads of one net are cut into groups along the net's longer side, at
+# a gap between neighbours of more than max_gap or where a group would
+# span more than max_span. Every group but the one nearest the driver
+# gets a copy of the driver at its centre, fed from the driver's own
+# input, so that its sinks keep their depth in the tree. A buffer in
+# series there adds its delay to the far group, whose registers then
+# become the latest sinks of the core tree. Where the input net already
+# has the fanout limit, the group gets a buffer in series after all if
+# series is 1, and stays on the driver otherwise.
+proc split_far_groups {block net loads max_span max_gap limit series prefix} {
+    set dbu    [$block getDbUnitsPerMicron]
+    set buffer $::env(CLOCK_TRUNK_BUFFER)
+
     set xs [lmap load $loads {lindex $load 0}]
     set ys [lmap load $loads {lindex $load 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $span_limit} continue
-
-    set axis  [expr {$width >= $height ? 0 : 1}]
-    set loads [lsort -integer -index $axis $loads]
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set loads  [lsort -integer -index $axis $loads]
     set groups {}
     set group  {}
     foreach load $loads {
-        if {[llength $group] && [lindex $load $axis] - [lindex $group 0 $axis] > $span_limit} {
+        if {[llength $group] && ([lindex $load $axis] - [lindex $group 0 $axis] > $max_span
+                                 || [lindex $load $axis] - [lindex $group end $axis] > $max_gap)} {
             lappend groups $group
             set group {}
         }
         lappend group $load
     }
     lappend groups $group
+    if {[llength $groups] < 2} { return {0 0} }
 
+    set driver [$net getFirstOutput]
     lassign [$driver getAvgXY] found driver_x driver_y
     set nearest 0
     set best 1e18
@@ -116,6 +104,8 @@ foreach net [$block getNets] {
             }
         }
     }
+
+    set copies 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
         if {$index == $nearest} continue
         set members [lindex $groups $index]
@@ -128,7 +118,7 @@ foreach net [$block getNets] {
             incr sum_x $x
             incr sum_y $y
         }
-        set name "clkleaf_${split}_$index"
+        set name "${prefix}_$index"
         set x [expr {$sum_x / [llength $members]}]
         set y [expr {$sum_y / [llength $members]}]
         set driver_inst [$driver getInst]
@@ -147,15 +137,90 @@ foreach net [$block getNets] {
             $copy setLocation $x $y
             $copy setPlacementStatus PLACED
             incr copies
-        } else {
+        } elseif {$series} {
             insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name ${name}_net \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
     }
-    incr split
+    return [list 1 $copies]
+}
+
+# Loads of a net with their places; the tree builder's dummy loads stay
+# where they are.
+proc placed_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+    }
+    return $loads
+}
+
+proc is_buffer {iterm} {
+    return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+# Long leaves
+# A leaf cluster can hold registers on both sides of a macro, and its
+# wire then runs around the macro with slow edges. A net that reaches
+# registers is cut into groups of at most CLOCK_LEAF_SPAN.
+set span_limit [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
+set split  0
+set copies 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf|clkfan)_} [[$driver getInst] getName]]} continue
+    set loads [placed_loads $net]
+    set sinks 0
+    foreach load $loads {
+        if {![is_buffer [lindex $load 2]]} { incr sinks }
+    }
+    if {[llength $loads] < 2 || $sinks == 0} continue
+    lassign [split_far_groups $block $net $loads $span_limit $span_limit $limit 1 "clkleaf_$split"] cut added
+    incr split  $cut
+    incr copies $added
 }
 global_connect
 utl::info FLW 986 "$split clock nets spread over more than $::env(CLOCK_LEAF_SPAN) um split, $copies groups on driver copies"
+
+# Branches into the leaves
+# The H-tree's last level places its buffer at one side of its leaf
+# drivers, and where a macro stands between them, the wire to the far
+# leaves crosses it, Metal4 being blocked there, with 400 um or more of
+# extra wire that the placement estimate does not show (run 37: two such
+# branches in the engine held the 60 latest sinks, 0.2 ns behind the
+# next). A net whose loads are all leaf drivers is cut where neighbours
+# are more than CLOCK_BRANCH_GAP apart. A buffer in series would make
+# the far leaves the latest, so a group whose driver's input net is
+# full stays where it is.
+set gap_limit [expr {$::env(CLOCK_BRANCH_GAP) * $dbu}]
+set split  0
+set copies 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(clkbuf|delaybuf|clkfan)_} [[$driver getInst] getName]]} continue
+    set loads [placed_loads $net]
+    set leaf_drivers 0
+    foreach load $loads {
+        set iterm [lindex $load 2]
+        if {![is_buffer $iterm]} continue
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output eq "NULL"} continue
+        foreach load_iterm [$output getITerms] {
+            if {[$load_iterm isInputSignal] && ![is_buffer $load_iterm]} {
+                incr leaf_drivers
+                break
+            }
+        }
+    }
+    if {[llength $loads] < 2 || $leaf_drivers != [llength $loads]} continue
+    lassign [split_far_groups $block $net $loads 1e18 $gap_limit $limit 0 "clkbranch_$split"] cut added
+    incr split  $cut
+    incr copies $added
+}
+global_connect
+utl::info FLW 989 "$split clock branches with leaf drivers over $::env(CLOCK_BRANCH_GAP) um apart split, $copies groups on driver copies"
 
 # ================================================================
 # Register tree delay

@@ -8,7 +8,7 @@ set out   [open $::env(DUMP_TXT) w]
 
 # The trunk buffers of cts.tcl and every buffer that the tree builder,
 # the tree trim and the balancing add, by their instance names
-set tree_buffer {^(core_clk_buffer|clkbuf|clkleaf|clkfan|clkbal|delaybuf)_}
+set tree_buffer {^(core_clk_buffer|clkbuf|clkleaf|clkbranch|clkfan|clkbal|delaybuf)_}
 
 proc pin_point {iterm} {
     lassign [$iterm getAvgXY] found x y
