@@ -1158,13 +1158,13 @@ module sobralia_tb;
         count = int'(value & 32'hFFFF);
     endtask
 
-    // Lane 0 four words ahead of the others, with a fixed phase and change time,
+    // One lane four words ahead of the others, with a fixed phase and change time,
     // so that the arrival cycles do not depend on the seed
-    function automatic void place_lane0_ahead();
+    function automatic void place_lane_ahead(input int first);
         for (int lane = 0; lane < LANES; lane++) begin
             lane_phase_ns[lane]  = 0.3 * lane_period_ns;
             lane_change_ns[lane] = 10.0;
-            lane_delay_ns[lane]  = (lane == 0) ? 1.0 : 1.0 + 4.0 * lane_period_ns;
+            lane_delay_ns[lane]  = (lane == first) ? 1.0 : 1.0 + 4.0 * lane_period_ns;
         end
     endfunction
 
@@ -1294,7 +1294,7 @@ module sobralia_tb;
         ring.access.write_register(REG_RELEASE, 32'(release_phase));
         start_link(3, -1, 0);
         wait_cycles(12 * 8);
-        place_lane0_ahead();
+        place_lane_ahead(0);
         wait_cycles(3 * MULTIFRAME_CYCLES);
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         ilas_word = tx_ilas_word[0];
@@ -1318,7 +1318,7 @@ module sobralia_tb;
         ring.access.write_register(REG_RELEASE, 32'(release_phase));
         start_link(3, -1, 0);
         wait_cycles(12 * 8);
-        place_lane0_ahead();
+        place_lane_ahead(0);
         wait_cycles(3 * MULTIFRAME_CYCLES);
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
         ilas_word = tx_ilas_word[0];
@@ -2258,6 +2258,7 @@ module sobralia_tb;
     task automatic test_link_release();
         logic [31:0] value;
         longint      ilas_word;
+        int          first_word_cycle;
         default_settings(2, 400);
         plan_receive();
         bring_up(CONTROL_LINK | CONTROL_CANC, 4.0);
@@ -2301,6 +2302,34 @@ module sobralia_tb;
         check_status_exact(STATUS_LATE_LANE | STATUS_ACTIVE | STATUS_RUNNING,
                            "lane 3 three multiframes late, then a new ILAS on lanes 0 to 2 beside its first one");
         ring.access.write_register(REG_STATUS, STATUS_STICKY);
+
+        // Overflow before a release
+        // A lane_sysref pulse at count 62 of the multiframe that starts with the
+        // first buffered word delays the RELEASE phase by 63 cycles. Lane 3, four
+        // words ahead, overflows 4 cycles before it, while lanes 0 to 2 hold about
+        // 13 words there (pulses at counts 58 to 66 give the same result). The
+        // lane phase change sets code error flags, so the check leaves them out.
+        clocks.sysref_periodic = 1'b0;
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        start_link(3, -1, 0);
+        ilas_word        = tx_ilas_word[0];
+        first_word_cycle = int'(tx_word_cycle(ilas_word)) + MULTIFRAME_CYCLES;
+        clocks.sysref_at = first_word_cycle + 62;
+        wait_cycles(12 * 8);
+        place_lane_ahead(3);
+        wait_until_cycle(first_word_cycle + 62);
+        hop_grid_known = 1'b0;
+        wait_until_cycle(first_word_cycle + 143 + 1500);
+        read_status(value);
+        expect_true((value & ~STATUS_CODE) == (STATUS_ACTIVE | STATUS_LATE_LANE | 32'h0000_0800),
+                    $sformatf("1,500 cycles after a RELEASE phase that lane_sysref delayed by 63 cycles, lane 3 four words ahead: STATUS %08h, expected %08h apart from the code error flags (lane 3 overflow before the release, no release, late lane)",
+                              value, STATUS_ACTIVE | STATUS_LATE_LANE | 32'h0000_0800));
+        check_no_release("after lane 3 overflowed before the RELEASE phase");
+        ring.access.write_register(REG_STATUS, STATUS_STICKY);
+        sysref_now();
+        clocks.sysref_periodic = 1'b1;
+        restart_link(4.0, "a new ILAS after lane 3 overflowed before a release");
+        wait_cycles(HOP_CYCLES);
 
         // link_enable 0 at the RELEASE phase with every lane active
         write_control(CONTROL_CANC);
