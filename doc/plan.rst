@@ -529,8 +529,9 @@ Run                 Covers                                                      
                     hop after a release, three restarts that put the 256th reference
                     sample one cycle before, at and after a frame 1 snapshot
 +test=link_release  RELEASE 109 to 127, RELEASE phases passed with a late lane, with
-                    link_enable 0 and with no lane_sysref, /R/ realignment from lock
-                    offsets 0 to 9 with D20.0 after /R/
+                    link_enable 0 and with no lane_sysref, a lane_sysref that delays
+                    the phase until the earliest lane overflows, /R/ realignment from
+                    lock offsets 0 to 9 with D20.0 after /R/
 ==================  ========================================================================  =========================
 
 Every run checks the DAC path sample by sample against the transmitted stream, with character replacement applied by the
@@ -546,9 +547,13 @@ hop_cycles and 1 for restart_spread_cycles. The sign-off command runs the bench 
 coverage and mutants.
 
 Of the survivors of the sign-off command's default draw of mutants, those listed below change nothing at the ports or
-registers while ``test_mode`` is 0, so no run can catch them, except 103, which acts only in a case that no run drives.
-The reasons come from reading the RTL, and mutant 104 was also simulated with every run but +test=exact_edge. The
-command sets mutant 92 aside by its own rule.
+registers that the specification fixes, so no run can catch them. Mutants 29, 31, 90, 96, 97 and 106 change nothing at
+the ports with ``test_mode`` at 0 or 1, and 104 changes only the cycle in which dW completes, which the specification
+leaves free. The reasons come from reading the RTL, and mutant 104 was also simulated with every run but
++test=exact_edge. The command sets mutant 92 aside by its own rule. Mutant 103 (ebuf_read.sv:182, lane 3), which keeps
+an armed lane armed when its buffer overflows before a release, is caught by +test=link_release: a lane_sysref pulse
+delays the RELEASE phase until lane 3, four words ahead, has overflowed, and the phase must then pass without a release
+and set STATUS.late_lane.
 
 ======  ==========================  ==========================================================================
 Mutant  Place                       Reason
@@ -567,20 +572,15 @@ Mutant  Place                       Reason
         second butterfly over 4     passed. Before that, the extra outputs that the early flag lets through
                                     carry tag 0 from the stage's cleared tag register, and every consumer
                                     takes only tags 1 to 3.
-103     ebuf_read.sv:182, lane 3    An armed lane whose buffer overflows before a release goes back to waiting
-                                    for a new ILAS. Since a RELEASE phase without a release sends every armed
-                                    lane to wait, a buffer fills for at most one multiframe (16 words in 110
-                                    cycles) before a phase, so the branch is reached only if a ``lane_sysref``
-                                    pulse moves the counter between a lane's arming and the phase. No run
-                                    does that.
-104     hop_seq.sv:451              A claim of res_window for a fold or correction is granted at the end of
-                                    the next frame 1 instead of at once. dW then completes six cycles after
-                                    that hop's schedule goes idle (hop cycle 827 against 821 with the link
-                                    running), and the next hop starts only at the next hop cycle 0, so hop m
-                                    is unchanged. Only a lane_sysref that moves hop cycle 0 into those six
-                                    cycles during a fold or correction would delay hop m, and the
-                                    specification does not fix the cycle in which dW completes, so no check
-                                    can tell which hop is right.
+104     hop_seq.sv:451              A claim of res_window for a fold or correction waits for the end of the
+                                    next frame 1 instead of being granted at once. On a steady hop grid dW
+                                    still completes before the same hop start (a claim in frame 1 completes at
+                                    hop cycle 827 against 821, a later one within the next hop either way),
+                                    so hop m is unchanged. A lane_sysref pulse that makes a hop be skipped
+                                    while a claim waits delays hop m by one hop (the apply strobe 880 cycles
+                                    later in a trial of +test=settings). The specification does not fix the
+                                    cycle in which dW completes, so either hop is allowed and no check can
+                                    tell them apart.
 106     fitter.sv:877               The held sum is used in the first advancing cycle after its load, and it
                                     loads only in advancing cycles, so the extra loads come after each use.
 ======  ==========================  ==========================================================================
