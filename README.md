@@ -11,11 +11,12 @@ residual and the weighted spectrum with one shared 256-point engine every 880-cy
 per bin, fits it onto the four delay taps of the analog canceller and updates the digital weights. Nine SRAM macros, six
 clocks (core_clk, lane_clk0 to lane_clk3, ring_clk) and two sign-off modes (`func`, `shift`).
 
-![Routed layout of run 37: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
+![Routed layout of run 40: SRAMs in grey, standard cells, TopMetal1 and Metal5 straps](runs/route.png)
 
-The picture is run 37's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
-placement and core clock tree). The block is **not signed off**: the core clock's skew and the sign-off command's
-register match are open, each with its figure in `signoff/pending` and `runs/runs.rst`.
+The picture is run 40's final database, drawn from its GDS (`runs/place.png` and `runs/clock_tree.png` show its
+placement and core clock tree). The block is **not signed off**: the sign-off command's register match is open, with
+its figure in `signoff/pending` and `runs/runs.rst`. Every other check of the command and every project check passed
+on it (`SIGNOFF OPEN`, `CHECKS PASS`).
 
 ## Status
 
@@ -25,33 +26,32 @@ checks (`+test=link_stop`, `+test=link_release`, two monitors in every run). The
 2,133.60 by 1,780.38 um and a die of 2,153.76 by 1,803.06 um (doc/plan.rst, section 7.1), at 54.1% when placement
 starts.
 
-Run 37 is `make signoff` in a fresh clone with an empty build folder (`runs/runs.rst` section 18). It began at commit
-9514e1c, which names the clock tree's buffer for each level. While it routed, a trial of the tree stage showed the fix
-of commit e5cfa16, which hangs a leaf's far groups on copies of its driver; the clone moved to that commit, and
-`make signoff` went on from the tree stage, the first stage whose inputs changed. Synthesis, floorplan and placement
-were kept, since their inputs are the same at both commits. Its views and record are release 1.3 (below).
+Run 40 built every stage from synthesis to the hand-off views from an empty build folder in a fresh clone of commit
+0723e73 (`runs/runs.rst` section 19). The clone then took the commits that hold run 40's views and record, which change
+no stage's inputs, and `make signoff` ran the sign-off command and the project checks on the same build. Its views and
+record are release 1.4 (below).
 
 ## Targets and measured results
 
-The table gives each target of the Sobralia-SIC requirements against run 37's final database (release 1.3, `runs/runs.rst`
-section 18), run 30's (release 1.2, section 17) and run 10's (release 1.1), unless the source says otherwise.
+The table gives each target of the Sobralia-SIC requirements against run 40's final database (release 1.4, `runs/runs.rst`
+section 19), run 37's (release 1.3, section 18) and run 10's (release 1.1), unless the source says otherwise.
 
-| Target | Limit | Release 1.3 (run 37) | Release 1.2 (run 30) | Release 1.1 (run 10) | Source |
+| Target | Limit | Release 1.4 (run 40) | Release 1.3 (run 37) | Release 1.1 (run 10) | Source |
 |---|---|---|---|---|---|
-| Setup at the slow corner, routed (func and shift) | >= 0 | +0.173 ns func, +1.258 ns shift (met) | -0.269 ns on 5 endpoints (missed) | -0.522 ns on 47 endpoints (missed) | sign-off `slack` |
-| Hold at the slow, typical and fast corners, both modes | >= 0 | +0.221 ns slow, +0.146 ns typical, +0.068 ns fast (met) | -0.168 ns, -0.093 ns, -0.057 ns on 7 endpoints (missed) | +0.008 ns (met) | sign-off `slack` |
-| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.403 ns, 0.650 ns (skew missed; fast 1.264 ns, 0.425 ns) | 2.563 ns, 0.745 ns (skew missed) | 2.345 ns, 0.573 ns (met) | project clock report |
-| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 0.825 ns and 0.187 ns (met) | at most 1.130 ns and 0.471 ns (met) | at most 1.164 ns and 0.457 ns (met) | project clock report |
-| Clock-pin slew at the typical corner, port skew | 150 ps, budgets | met | met | met | sign-off `clocks` |
-| Slew, capacitance, fanout | none over | none over | 1 pin at 300.8 fF against 300 fF | none over | sign-off `electrical` |
-| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.301 ns (0.288 ns at the stages' clocks), 0.733 ns (slow); both corners pass | at most 0.336 ns, 0.770 ns | at most 0.21 ns, 0.59 ns | project Gray-bus report |
+| Setup at the slow corner, routed (func and shift) | >= 0 | +0.119 ns func, +1.227 ns shift (met) | +0.173 ns func, +1.258 ns shift (met) | -0.522 ns on 47 endpoints (missed) | sign-off `slack` |
+| Hold at the slow, typical and fast corners, both modes | >= 0 | +0.261 ns slow, +0.147 ns typical, +0.076 ns fast (met) | +0.221 ns, +0.146 ns, +0.068 ns (met) | +0.008 ns (met) | sign-off `slack` |
+| core_clk insertion and skew (slow) | 2.7 ns, 0.6 ns | 2.196 ns, 0.485 ns (met; fast 1.139 ns, 0.341 ns) | 2.403 ns, 0.650 ns (skew missed) | 2.345 ns, 0.573 ns (met) | project clock report |
+| Lane clock insertion and skew (slow) | 2.7 ns, 0.5 ns | at most 0.823 ns and 0.182 ns (met) | at most 0.825 ns and 0.187 ns (met) | at most 1.164 ns and 0.457 ns (met) | project clock report |
+| Clock-pin slew at the typical corner, port skew | 150 ps, budgets | 118 ps; core port registers within 0.328 ns of their mean (met) | met | met | sign-off `clocks` |
+| Slew, capacitance, fanout | none over | none over | none over | none over | sign-off `electrical` |
+| Gray bus bit spread, launch to first synchronizer | 1.0 ns, 5.0 ns | at most 0.304 ns (0.350 ns at the stages' clocks), 0.744 ns (slow); both corners pass | at most 0.301 ns, 0.733 ns | at most 0.21 ns, 0.59 ns | project Gray-bus report |
 | Lane-to-core latency over 20 restarts | within 1 core cycle | 0 cycles (83 cycles every restart) | 0 cycles | 0 cycles | bench `+test=restart`, project restart report |
 | Recursion delay | 3,400 cycles | 2,540 cycles (FIT_MACS = 2) | 2,540 cycles | 2,540 cycles | bench `+test=workload`, sign-off `goals` |
 | Hop span | 880 cycles | 863 cycles | 863 cycles | 863 cycles | bench `+test=workload`, sign-off `goals` |
-| Static IR drop per rail | 3% | 0.194% (2.32 mV) on VDD, 0.141% on VSS; 143.8 mW in the workload run | 0.288% on VDD, 0.134% on VSS; 182.0 mW | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
-| DRC and LVS | clean | both pass (DRC 3,597 s, LVS 838 s) | both pass | clean | sign-off `drc`, `lvs` |
+| Static IR drop per rail | 3% | 0.195% (2.34 mV) on VDD, 0.137% on VSS; 143.7 mW in the workload run | 0.194% on VDD, 0.141% on VSS; 143.8 mW | 0.18% on VDD; 167.0 mW | sign-off `ir`, `power` |
+| DRC and LVS | clean | both pass (DRC 5,530 s, LVS 1,401 s) | both pass | clean | sign-off `drc`, `lvs` |
 | Outline | 1.2:1 at 53% | die 3,883,359 um2 (goal met); 54.1% at the start, 66.7% of the core placed | 66.7% placed | 62.2% placed | sign-off `goals`, project utilization |
-| Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 16 ps (1.0%) | not run | 76 of 76 rows agree, worst 5 ps | `make model-check` |
+| Timing models against the block | 3% or 10 ps | 76 of 76 rows agree, worst 18 ps (1.2%) | 76 of 76 rows agree, worst 16 ps | 76 of 76 rows agree, worst 5 ps | `make model-check` |
 | Cells | about 32,000 (estimate) | 89,611 logic cells without buffers, ties and macros | 89,611 | 85,917 | synthesis |
 
 At FIT_MACS = 1 the flat netlist has 75,975 logic cells (run 4 RTL, synthesis only), nearer the estimate, but a loop's
@@ -59,30 +59,33 @@ new weights would come into use only in hop c + 5, about 4,300 cycles after t0 (
 section 6.3), over the limit, so FIT_MACS = 2 is used. The customer's cell estimate is exceeded by the arithmetic that
 the specification fixes, on a kit without adder cells.
 
-The core clock's skew misses its 0.6 ns in the routed tree. The tree stage read 0.318 ns on placement estimates, and
-global routing showed the branch into the engine's macros about 0.3 ns later than estimated, with the ref_window and
-fft_dl0 clock pins on one leaf there (`signoff/pending`). The register match of the final netlist with the RTL
-(sign-off `rtl`) fails on 349 registers that it cannot match, while the bench passes on both netlists (`gatesim`) and
-the two netlists are proved equal (`equiv`); its cause is open. The trial changes kept as patches apply to the commits
-that they name in `runs/runs.rst`: `runs/run14_rtl.patch` to commit 33d7ba5, `runs/run19_rtl.patch` to commit 6a95c3b
-and `runs/run27_flow.patch` to commit c27cc52. None of them is part of the build or CI.
+The register match of the final netlist with the RTL (sign-off `rtl`) fails on 349 registers that it cannot match and
+on six macro enables, while the bench passes on both netlists (`gatesim`) and the two netlists are proved equal
+(`equiv`); its cause is open. The trial changes kept as patches apply to the commits that they name in
+`runs/runs.rst`: `runs/run14_rtl.patch` to commit 33d7ba5, `runs/run19_rtl.patch` to commit 6a95c3b and
+`runs/run27_flow.patch` to commit c27cc52. None of them is part of the build or CI.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the block as run 37 built it: the head's RTL, the flow of commit e5cfa16, and the hand-off views that
-`make views` built there (GDS 126.1 MB, netlists 20.3 MB and 15.1 MB, SPEF 117.1 MB with max and min copies, LEF
+Release 1.4 is the block as run 40 built it: the head's RTL, the flow of commit 0723e73, and the hand-off views that
+`make views` built there (GDS 126.0 MB, netlists 20.3 MB and 15.1 MB, SPEF 116.9 MB with max and min copies, LEF
 56 kB, four Liberty models of 248 to 256 kB). The committed LEF and Liberty models are that database's, and
 `runs/signoff.csv` is its record. Its models agree with the block on all 76 rows of the model check
-(`runs/run37_model_check.txt`), and the integration notes (doc/integration.rst) give its pins, port slacks, clocks,
-scan chains and views. It is released **not signed off**, with the two open items above.
+(`runs/run40_model_check.txt`), and the integration notes (doc/integration.rst) give its pins, port slacks
+(`runs/run40_port_slacks.txt`), clocks, scan chains and views. It is released **not signed off**, with the open item
+above.
 
-Releases 1.2 (run 30, flow commit 69c758c) and 1.1 (run 10, commit 939408c) came before it. Release 1.2 missed setup
-and hold and had one pin over its capacitance limit; release 1.1 missed setup, and its RTL has the six port faults
-that the head mends.
+Releases 1.3 (run 37, flow commit e5cfa16), 1.2 (run 30, flow commit 69c758c) and 1.1 (run 10, commit 939408c) came
+before it. Release 1.3 missed the core clock's skew, release 1.2 missed setup and hold and had one pin over its
+capacitance limit, and release 1.1 missed setup, and its RTL has the six port faults that the head mends.
 
 Known limitations: the model's arcs hold for inputs driven like the specification's ports (an `sg13g2_buf_4`), and
 `lane_sysref` is the most sensitive to another driver (doc/integration.rst, section 10); the SPEF corners are the kit's
-nominal extraction scaled by 1.12 and 0.88.
+nominal extraction scaled by 1.12 and 0.88. A probe of the bench's overflow-before-release case (`+test=link_release`)
+with the `lane_sysref` pulse moved to a count of 67 or later showed lanes 0 to 2 setting their overflow flags after the
+missed phase, while their words are discarded; the Interface Specification (section 3.4) says that a waiting lane
+reports no overflow. It arises only where firmware breaks that section's rule for RELEASE. The bench does not check
+that placement of the pulse, and the RTL is unchanged.
 
 ## Layout of the tree
 
