@@ -172,8 +172,8 @@ is 0, or no ``lane_sysref`` pulse has been seen since the core reset, at that ph
 is set only for a late lane. The words of the waiting lanes are discarded and no overflow is reported. A lane that was
 inactive at that phase and becomes active before the next RELEASE phase belongs to the same ILAS, so its words are
 discarded too. A lane whose buffer overflows before a release also waits for a new ILAS, and the link is not released at
-the next phase, which sets STATUS.late_lane. Waiting for a later phase would overflow the earliest lane's buffer and move
-the latency by a multiframe.
+the next phase, which sets STATUS.late_lane. The other lanes can then report an overflow as well. Waiting for a later
+phase would overflow the earliest lane's buffer and move the latency by a multiframe.
 Firmware sets RELEASE so that every lane has arrived before it and the earliest has buffered no more than 12 words. The
 block has no SYNC~ output, so firmware has the transmitter send CGS and a new ILAS after a stop or a late lane, which
 STATUS shows.

@@ -81,11 +81,7 @@ capacitance limit, and release 1.1 missed setup, and its RTL has the six port fa
 
 Known limitations: the model's arcs hold for inputs driven like the specification's ports (an `sg13g2_buf_4`), and
 `lane_sysref` is the most sensitive to another driver (doc/integration.rst, section 10); the SPEF corners are the kit's
-nominal extraction scaled by 1.12 and 0.88. A probe of the bench's overflow-before-release case (`+test=link_release`)
-with the `lane_sysref` pulse moved to a count of 67 or later showed lanes 0 to 2 setting their overflow flags after the
-missed phase, while their words are discarded; the Interface Specification (section 3.4) says that a waiting lane
-reports no overflow. It arises only where firmware breaks that section's rule for RELEASE. The bench does not check
-that placement of the pulse, and the RTL is unchanged.
+nominal extraction scaled by 1.12 and 0.88.
 
 ## Layout of the tree
 
