@@ -6,6 +6,7 @@ set flow_dir [file dirname [info script]]
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/sram_diodes.tcl
 
 set ::step_start [clock seconds]
 proc step_done {label} {
@@ -546,6 +547,11 @@ set_case_analysis 0 $test_ports
 report_state "after hold repair"
 step_done "hold repair"
 
+# A buffer that the ECO put before an SRAM input leaves the pin's diode
+# on the other net, so such pins get one again.
+sram_diodes "after the ECO's repairs"
+step_done "SRAM input diodes"
+
 
 # ================================================================
 # Placement of new and resized cells
@@ -615,6 +621,7 @@ if {$far_buffers > 0} {
     legalize_changed
 }
 check_placement -verbose
+check_sram_diodes "after the ECO's placement"
 report_state "after placement"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
     > $::env(REPORTS_DIR)/eco_setup_placed.rpt

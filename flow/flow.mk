@@ -53,12 +53,13 @@ CTS_INPUTS       = $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLO
                    $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/clock.mk $(addprefix $(FLOW_SCRIPTS)/,cts.tcl clock_gates.tcl tree_trim.tcl tree_balance.tcl sram_clocks.tcl post_cts.tcl \
                    repair.tcl)
 GRT_INPUTS       = $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk \
-                   $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl pre_grt.tcl post_grt.tcl repair.tcl)
+                   $(addprefix $(FLOW_SCRIPTS)/,fastroute.tcl pre_grt.tcl post_grt.tcl repair.tcl sram_diodes.tcl)
 ROUTE_INPUTS     = $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk
 FINAL_INPUTS     = $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk
 ECO_INPUTS       = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef \
                    $(FLOW_ROOT)/constraints/sobralia_func.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/route.mk \
-                   $(FLOW_SCRIPTS)/eco.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl repair.tcl fastroute.tcl trunk_names.tcl)
+                   $(FLOW_SCRIPTS)/eco.mk $(addprefix $(FLOW_SCRIPTS)/,eco.tcl repair.tcl fastroute.tcl trunk_names.tcl \
+                   sram_diodes.tcl)
 
 # ================================================================
 # Stages

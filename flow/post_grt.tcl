@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] sram_diodes.tcl]
 
 # The cells' Liberty default_max_fanout
 set fanout_limit 8
@@ -77,6 +78,23 @@ if {$::env(GRT_REPAIR)} {
 # ================================================================
 # Antennas
 # ================================================================
+
+# SRAM input diodes
+# They go in after the repair, which can put a buffer between a diode
+# and its pin.
+set masters [cell_masters]
+global_route -start_incremental -allow_congestion
+timed_step "SRAM input diodes" {
+    sram_diodes "at global route"
+    legalize_changed_cells $masters
+    global_connect
+}
+global_route -end_incremental -allow_congestion -verbose
+check_sram_diodes "at global route"
+if {[route_overflow "after the SRAM input diodes"] > 0} {
+    utl::error FLW 944 "global route overflows after the SRAM input diodes"
+}
+report_design_rules "after the SRAM input diodes" $fanout_limit
 
 # Antenna repair comes last and also covers the nets that the repair
 # made. Run before the repair, it took 540 s, and repair_design after it

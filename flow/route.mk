@@ -21,6 +21,19 @@ export GRT_REPAIR                   = 1
 export GRT_ANTENNA_ITERATIONS       = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# SRAM inputs without a driver or diode within SRAM_DIODE_REACH (um) of
+# the pin get one SRAM_DIODE_CELL each (sram_diodes.tcl), at global
+# route and again after the ECO's repairs. The reach is the 40 um halo
+# and 40 um along the macro's edge; SRAM_DIODE_HALO is the macros' halo
+# (floorplan.tcl). Legalization can move a diode up to
+# SRAM_DIODE_LEGAL_REACH from its pin. SRAM_DIODE_FANOUT is the cells'
+# default_max_fanout.
+export SRAM_DIODE_CELL              = sg13g2_antennanp
+export SRAM_DIODE_HALO              = 40
+export SRAM_DIODE_REACH             = 80
+export SRAM_DIODE_LEGAL_REACH       = 250
+export SRAM_DIODE_FANOUT            = 8
+
 # ================================================================
 # Finish
 # ================================================================
