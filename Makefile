@@ -45,17 +45,22 @@ ci: test ci-flow
 
 # Every stage to GDS and the hand-off views, the sign-off command in both
 # modes, then the project's own checks. Both parts run even when the
-# command fails, and the target fails if either did.
+# command fails, and the target fails if either did. The antenna check
+# of the GDS needs nothing from the command, so it runs beside it.
 # The final layout is the ECO stage's, which [files] names too.
 FINAL_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/sobralia/eco
 FINAL_CHECKS   = CHECKS_FINAL_ODB=$(FINAL_RESULTS)/6_final.odb CHECKS_SCAN_NETLIST=$(FINAL_RESULTS)/6_final.v \
                  CHECKS_SPEF_SLOW=$(FINAL_RESULTS)/6_final.spef CHECKS_SPEF_FAST=$(FINAL_RESULTS)/6_final.spef \
-                 CHECKS_RESTART_LOG=$(BUILD)/signoff/full/bench/run.test=restart.log
+                 CHECKS_RESTART_LOG=$(BUILD)/signoff/full/bench/run.test=restart.log \
+                 CHECKS_GDS=$(FINAL_RESULTS)/6_final.gds
 
 signoff: views
-	@status=0; \
+	@status=0; mkdir -p $(BUILD)/checks; \
+	$(MAKE) --no-print-directory antenna-gds $(FINAL_CHECKS) > $(BUILD)/checks/antenna_gds.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS) CHECKS_DONE=antenna-gds || status=1; \
+	wait $$antenna; antenna_status=$$?; cat $(BUILD)/checks/antenna_gds.log; \
+	if [ $$antenna_status -ne 0 ]; then echo "CHECKS FAIL: antenna-gds"; status=1; fi; \
 	exit $$status
 
 signoff-run:

@@ -336,6 +336,13 @@ net ran round out_buf's west end (336 fF). A soft keep-out over that part of the
 out_buf's pin channel, but it pushed lane 3's logic west and the lane band's west end to 87% density, and global
 routing there did not converge. The band is therefore left open, and the paths from it are repaired after routing.
 
+The routed database holds neither the metal nor the gates inside an SRAM, so the flow's antenna check and repair cannot
+see that the macro's own wire takes up to 41% of the antenna limit at each input. After the repair at global route,
+every SRAM input whose net has no driver, tie cell or diode within 80 um of the pin (the 40 um halo and 40 um along the
+edge) gets an ``sg13g2_antennanp`` on the first rows beyond the halo, and the ECO stage adds one again where its
+buffers separate a pin from its diode. A net that already drives eight pins gets none, because a diode would break the
+fanout limit. These are the mask-bit groups of ref_bins and spectra, whose pins stand side by side on one short net.
+
 7.3 Regions
 -----------
 
@@ -598,7 +605,10 @@ The Python model in ``model/`` is bit-accurate to the interface specification. `
 into ``tests/cases/`` and runs its self-test against floating-point references. ``make unit`` runs the engine unit bench
 (``tests/unit/fft_engine_tb.sv``), which checks every output of ``fft_engine`` against the model's vectors with random
 gaps. Project scripts cover the scan shift through every chain, a four-state simulation in which no control output is
-unknown after reset, the flat clock insertion and skew of every tree, and the Gray-bus report. In CI,
+unknown after reset, the flat clock insertion and skew of every tree, the Gray-bus report, and the antenna ratios of
+the final GDS. The last runs a copy of the kit's antenna deck in which a diode or driver protects a net only from the
+layer that joins it, and it reads the metal and gates inside the SRAMs, which the sign-off command's antenna check does
+not. A metal ratio up to 220 against the limit of 200 stands, and any other item fails. In CI,
 ``make flow-check`` fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply, ``make floorplan-check`` holds the placed design to the floorplan and scan rules of this plan, and
 ``make early`` runs the sign-off command's early checks on the placed database.

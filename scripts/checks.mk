@@ -27,6 +27,7 @@ CHECKS_UTIL_ODB      ?= $(CHECKS_PLACED_ODB)
 CHECKS_BROKEN_ODB    ?= $(CHECKS_RESULTS)/2_floorplan.odb
 CHECKS_SDC           ?= $(CHECKS_ROOT)/constraints/sobralia_func.sdc
 CHECKS_RESTART_LOG   ?=
+CHECKS_GDS           ?= $(CHECKS_RESULTS)/6_final.gds
 
 # Parasitics of each corner: a SPEF file, "extract" for a routed
 # database without one, or "placement" for an estimate.
@@ -36,7 +37,7 @@ CHECKS_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 CHECKS_STA = STA_ODB=$(CHECKS_LAYOUT_ODB) STA_SDC=$(CHECKS_SDC) STA_RCX_RULES=$(CHECKS_RCX_RULES) STA_WORK=$(CHECKS_WORK)
 
-CHECKS_TARGETS   = scan-shift reset-x clock-report gray-report utilization restart-report
+CHECKS_TARGETS   = scan-shift reset-x clock-report gray-report utilization restart-report antenna-gds
 CHECKS_SELFTESTS = $(addprefix selftest-,$(CHECKS_TARGETS))
 
 .PHONY: checks checks-selftest $(CHECKS_TARGETS) $(CHECKS_SELFTESTS)
@@ -46,13 +47,16 @@ CHECKS_SELFTESTS = $(addprefix selftest-,$(CHECKS_TARGETS))
 # ================================================================
 
 # Every check runs, and the target fails if any of them failed.
+# CHECKS_DONE names checks that the caller runs on its own.
+CHECKS_DONE ?=
+
 checks:
 	@failed=""; \
-	for target in $(CHECKS_TARGETS); do \
+	for target in $(filter-out $(CHECKS_DONE),$(CHECKS_TARGETS)); do \
 	    $(CHECKS_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECKS PASS"
+	echo "CHECKS PASS$(if $(CHECKS_DONE), (without $(CHECKS_DONE)))"
 
 scan-shift:
 	@mkdir -p $(CHECKS_WORK)
@@ -92,6 +96,37 @@ restart-report:
 	@mkdir -p $(CHECKS_WORK)
 	cd $(CHECKS_ROOT) && set -o pipefail && $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/restart_report.py \
 	    $(if $(CHECKS_RESTART_LOG),--log $(CHECKS_RESTART_LOG)) | tee $(CHECKS_WORK)/restart_report.txt
+
+# Antennas on the GDS
+# The sign-off command's antenna check reads the routed database, which
+# holds neither the metal nor the gates inside the SRAMs, and the kit's
+# deck counts a diode or driver on a net from its first layer even where
+# only a higher metal joins it. A run-time copy of the kit's deck counts
+# each one only from the layer that joins it. The edits are checked,
+# since a deck that they no longer match would pass everything.
+CHECKS_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+CHECKS_STRICT = $(CHECKS_WORK)/antenna/strict.drc
+CHECKS_ANTENNA_THREADS ?= 4
+
+$(CHECKS_STRICT): $(CHECKS_DECKS)/antenna.drc
+	@mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(CHECKS_DECKS)'|" $< > $@.new
+	@grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
+	    && grep -q "area(d) > 0.16 ? 0 : area(#{var})" $@.new && grep -q "^script_dir = '" $@.new \
+	    || { echo "FAIL the kit's antenna deck no longer takes the strict edits"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# $(call antenna_run,GDS,TOPCELL,FOLDER)
+antenna_run = mkdir -p $(3) && klayout -b -r $(CHECKS_STRICT) -rd input=$(1) -rd topcell=$(2) -rd threads=$(CHECKS_ANTENNA_THREADS) \
+    -rd report=$(3)/antenna.lyrdb > $(3)/antenna.log 2>&1 \
+    || { tail -5 $(3)/antenna.log; echo "FAIL the strict antenna deck stopped, see $(3)/antenna.log"; exit 1; }; \
+    $(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/antenna_report.py --report $(3)/antenna.lyrdb --log $(3)/antenna.log
+
+antenna-gds: $(CHECKS_STRICT)
+	@[ -f $(CHECKS_GDS) ] || { echo "FAIL missing GDS $(CHECKS_GDS)"; exit 1; }
+	@set -o pipefail; { $(call antenna_run,$(CHECKS_GDS),sobralia,$(CHECKS_WORK)/antenna); } \
+	    | tee $(CHECKS_WORK)/antenna_gds.txt
 
 # ================================================================
 # Self-test
@@ -152,6 +187,13 @@ selftest-gray-report:
 selftest-utilization:
 	@mkdir -p $(CHECKS_SELFTEST)
 	$(call checks_expect_failure,utilization,cells are not placed,$(CHECKS_UTIL_BROKEN))
+
+selftest-antenna-gds: $(CHECKS_SELFTEST)/broken_scan.v $(CHECKS_STRICT)
+	$(call checks_expect_failure,antenna_gds,FAIL net at (0.25$(comma) 0.00) um,\
+	    bash -c '$(call antenna_run,$(CHECKS_SELFTEST)/antenna_probe.gds,antenna_probe,$(CHECKS_SELFTEST)/antenna)')
+	@grep -q "STANDS net at (50.25, 0.00) um" $(CHECKS_SELFTEST)/antenna_gds.txt \
+	    && echo "selftest antenna_gds: the net at 210 stands" \
+	    || { echo "selftest antenna_gds: the net at 210 is not reported as standing"; exit 1; }
 
 selftest-restart-report: $(CHECKS_SELFTEST)/broken_scan.v
 	$(call checks_expect_failure,restart_spread,FAIL restart latency spread 2,$(CHECKS_RESTART_BROKEN)/restart_spread.log)

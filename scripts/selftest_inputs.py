@@ -83,6 +83,26 @@ def restart_log(latencies, garble=None):
     return "\n".join(lines) + "\n"
 
 
+# Two gates of 1 um2, each with a Metal1 plate and no diode: 300 um2,
+# over the antenna limit, and 210 um2, which stands.
+def antenna_probe(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("antenna_probe")
+    activ, gatpoly, cont, metal1 = (layout.layer(number, 0) for number in (1, 5, 6, 8))
+
+    def box(layer, x0, y0, x1, y1):
+        top.shapes(layer).insert(db.DBox(x0, y0, x1, y1))
+
+    for offset, (width, height) in ((0.0, (20.0, 15.0)), (50.0, (21.0, 10.0))):
+        box(activ, offset, 0.0, offset + 1.0, 2.0)
+        box(gatpoly, offset + 0.25, -0.5, offset + 0.75, 4.0)
+        box(cont, offset + 0.34, 3.2, offset + 0.5, 3.36)
+        box(metal1, offset, 3.0, offset + width, 3.0 + height)
+    layout.write(str(path))
+
+
 def main():
     folder = pathlib.Path(sys.argv[1])
     folder.mkdir(parents=True, exist_ok=True)
@@ -90,6 +110,7 @@ def main():
     (folder / "broken_scan.v").write_text(netlist)
     (folder / "broken_chains.txt").write_text(chains)
     (folder / "broken_reset.v").write_text(reset_netlist())
+    antenna_probe(folder / "antenna_probe.gds")
     (folder / "restart_spread.log").write_text(restart_log([83] * 12 + [85] + [83] * 7))
     (folder / "restart_garbled.log").write_text(
         restart_log([83] * 20, garble="[89591.0 ns] restart 7: transmitter to dac_valid eighty-three cycles"))
