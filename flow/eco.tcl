@@ -548,8 +548,15 @@ report_state "after hold repair"
 step_done "hold repair"
 
 # A buffer that the ECO put before an SRAM input leaves the pin's diode
-# on the other net, so such pins get one again.
+# on the other net, so such pins get one again. The diodes of global
+# route stand where legalization put them, up to SRAM_DIODE_LEGAL_REACH
+# from their pins, so a diode or driver within that reach counts here.
+# Within SRAM_DIODE_REACH alone, a pin whose diode was legalized farther
+# away would get a second one, and the wire to it adds slew.
+set diode_reach $::env(SRAM_DIODE_REACH)
+set ::env(SRAM_DIODE_REACH) $::env(SRAM_DIODE_LEGAL_REACH)
 sram_diodes "after the ECO's repairs"
+set ::env(SRAM_DIODE_REACH) $diode_reach
 step_done "SRAM input diodes"
 
 
