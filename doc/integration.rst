@@ -15,9 +15,10 @@ to the receive front end and the tap words to the analog canceller. Ports, regis
 Sobralia-SIC Interface Specification, and the floorplan and clocking in the Sobralia-SIC Plan. These notes give what the
 chip team needs at the boundary.
 
-The figures below come from run 40's final database, the routed block after its ECO stage, built from an empty build
-folder in a fresh clone of commit 0723e73 (RTL commit 57ebf01), unless a section names another run. Its views are
-release 1.4, and they replace the committed LEF and Liberty models. Run 40 meets setup and hold at every corner in both
+The figures below come from run 41's final database, the routed block after its ECO stage, built from an empty build
+folder in a fresh clone, at commit d490c23 up to the clock tree and commit 141e3f8 from global route on (RTL commit
+57ebf01), unless a section names another run. Its views are release 1.5, and they replace the committed LEF and Liberty
+models. Run 41 meets setup and hold at every corner in both
 modes, every slew, capacitance and fanout limit and the clock targets of section 3, and its models agree with the block
 on all 76 rows of the model check. It is not signed off, because the sign-off command's register match is open
 (README).
@@ -28,7 +29,7 @@ on all 76 rows of the model check. It is not signed off, because the sign-off co
 All signal pins are 0.30 by 1.00 um rectangles that touch the block edge. North and south pins are on Metal2, east and
 west pins on Metal3, and bit 0 of every bus has the lowest coordinate. The tables below give the pins of each edge with
 the position of their centres along it (x for north and south, y for east and west). The budget is the delay outside the
-block that the constraints allow. The slack is the block's margin at that budget in run 40's final database (``make
+block that the constraints allow. The slack is the block's margin at that budget in run 41's final database (``make
 port-slacks``, whose figures equalled the sign-off command's endpoint slacks to 0.05 ps on run 30), given as setup at
 the slow corner and hold at the worse of the slow and fast corners, in functional mode unless stated. A reset's slack is
 that of its 5.0 ns bound to the synchronizers (setup and recovery), since its hold is not timed.
@@ -38,13 +39,13 @@ The north edge holds the four lanes, west to east.
 =======================  ===  =====  ====================  =========  =========================  ==============
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
-``lane0_rst_n``          in   M2     216.48                async      5.0 ns to synchronizers    4.252
+``lane0_rst_n``          in   M2     216.48                async      5.0 ns to synchronizers    4.249
 ``lane_clk0``            in   M2     221.28
-``lane0_data[19:0]``     in   M2     226.08 to 317.28      lane_clk0  changes 2.0 to 22.0 ns     26.597 / 1.564
+``lane0_data[19:0]``     in   M2     226.08 to 317.28      lane_clk0  changes 2.0 to 22.0 ns     26.574 / 1.550
                                                                       after the clock's edge
 lane 1, same order       in   M2     755.04 to 855.84      lane_clk1  as lane 0                  26.636 / 1.582
-lane 2, same order       in   M2     1,293.12 to 1,393.92  lane_clk2  as lane 0                  26.602 / 1.585
-lane 3, same order       in   M2     1,831.68 to 1,932.48  lane_clk3  as lane 0                  26.630 / 1.581
+lane 2, same order       in   M2     1,293.12 to 1,393.92  lane_clk2  as lane 0                  26.605 / 1.581
+lane 3, same order       in   M2     1,831.68 to 1,932.48  lane_clk3  as lane 0                  26.639 / 1.582
 =======================  ===  =====  ====================  =========  =========================  ==============
 
 The east edge faces the receive front end.
@@ -52,10 +53,10 @@ The east edge faces the receive front end.
 =======================  ===  =====  ====================  =========  =========================  ==============
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
-``res_valid``            in   M3     1,093.68              core_clk   input 3.6 ns               2.012 / 0.210
+``res_valid``            in   M3     1,093.68              core_clk   input 3.6 ns               2.006 / 0.185
 ``res_i[11:0]``          in   M3     1,096.20 to 1,123.92  core_clk   input 3.6 ns
 ``res_q[11:0]``          in   M3     1,126.44 to 1,154.16  core_clk   input 3.6 ns
-``canc_valid``           out  M3     1,347.78              core_clk   output 3.3 ns              2.828 / 0.185
+``canc_valid``           out  M3     1,347.78              core_clk   output 3.3 ns              2.800 / 0.179
 ``canc_i[15:0]``         out  M3     1,350.30 to 1,388.10  core_clk   output 3.3 ns
 ``canc_q[15:0]``         out  M3     1,390.62 to 1,428.42  core_clk   output 3.3 ns
 =======================  ===  =====  ====================  =========  =========================  ==============
@@ -66,12 +67,12 @@ The south edge holds the core clock corner, the DAC path and the analog cancelle
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
 ``core_clk``             in   M2     20.16
-``core_rst_n``           in   M2     24.96                 async      5.0 ns to synchronizers    1.656
-``lane_sysref``          in   M2     29.76                 core_clk   input 3.6 ns               0.394 / 0.180
-``dac_valid``            out  M2     120.00                core_clk   output 2.9 ns              1.181 / 0.378
+``core_rst_n``           in   M2     24.96                 async      5.0 ns to synchronizers    1.738
+``lane_sysref``          in   M2     29.76                 core_clk   input 3.6 ns               0.392 / 0.186
+``dac_valid``            out  M2     120.00                core_clk   output 2.9 ns              1.197 / 0.387
 ``dac_i[15:0]``          out  M2     129.60 to 273.60      core_clk   output 2.9 ns
 ``dac_q[15:0]``          out  M2     283.20 to 427.20      core_clk   output 2.9 ns
-``acan_strobe``          out  M2     436.80                core_clk   output 2.6 ns              2.435 / 0.245
+``acan_strobe``          out  M2     436.80                core_clk   output 2.6 ns              2.357 / 0.234
 ``acan_tap0[19:0]`` to   out  M2     446.40 to 1,204.80    core_clk   output 2.6 ns
 ``acan_tap3[19:0]``
 =======================  ===  =====  ====================  =========  =========================  ==============
@@ -82,20 +83,20 @@ The west edge holds the register ring and the test pins.
 Ports                    Dir  Layer  Position (um)         Clock      Budget                     Slack (ns)
 =======================  ===  =====  ====================  =========  =========================  ==============
 ``ring_clk``             in   M3     800.94
-``ring_rst_n``           in   M3     805.14                async      5.0 ns to synchronizers    3.705
-``ring_in_frame``,       in   M3     809.34 to 842.94      ring_clk   input 50 ns, 20 ns in      45.982 / 0.178
+``ring_rst_n``           in   M3     805.14                async      5.0 ns to synchronizers    3.664
+``ring_in_frame``,       in   M3     809.34 to 842.94      ring_clk   input 50 ns, 20 ns in      46.019 / 0.175
 ``ring_in_data[7:0]``                                                 shift
-``ring_out_frame``,      out  M3     847.14 to 880.74      ring_clk   output 50 ns, 20 ns in     45.463 / 0.217
+``ring_out_frame``,      out  M3     847.14 to 880.74      ring_clk   output 50 ns, 20 ns in     45.339 / 0.194
 ``ring_out_data[7:0]``                                                shift
 ``test_mode``            in   M3     884.94                           static in a test
 ``scan_en``              in   M3     889.14                           held by the tester
-``scan_in[12:0]``        in   M3     893.34 to 943.74      chain's    12 ns in shift, 3.6 ns     shift: 24.992
-                                                           clock      otherwise                  / 0.191
-``scan_out[12:0]``       out  M3     947.94 to 998.34      chain's    12 ns in shift             shift: 24.644
-                                                           clock                                 / 0.290
+``scan_in[12:0]``        in   M3     893.34 to 943.74      chain's    12 ns in shift, 3.6 ns     shift: 24.916
+                                                           clock      otherwise                  / 0.185
+``scan_out[12:0]``       out  M3     947.94 to 998.34      chain's    12 ns in shift             shift: 24.642
+                                                           clock                                 / 0.294
 =======================  ===  =====  ====================  =========  =========================  ==============
 
-The resets of lanes 1 to 3 have 4.330, 4.359 and 4.167 ns of slack. The lane pins of each lane run in the order
+The resets of lanes 1 to 3 have 4.335, 4.372 and 4.168 ns of slack. The lane pins of each lane run in the order
 ``laneN_rst_n``, ``lane_clkN``, ``laneN_data[0]`` to ``[19]`` at a pitch of 4.80 um. South pins of the DAC path and the
 taps have a pitch of 9.60 um, east pins 2.52 um and west pins 4.20 um.
 
@@ -107,9 +108,9 @@ arrive up to four words apart.
 
 Every input except ``core_clk`` and ``lane_sysref`` drives a port buffer of its own, so most inputs present a short
 wire and one buffer input (3 to 30 fF, most of them below 7 fF). ``core_clk`` drives the first buffer of its trunk, and
-``lane_sysref`` reaches a repair buffer over a long wire. The largest input capacitances of run 40 in the slow-corner
-models (maximum RC) are ``lane_sysref`` (124 fF), ``core_clk`` (44 fF), ``res_i[7]`` (31 fF), ``core_rst_n`` (29 fF)
-and ``res_q[7]`` (27 fF). The fast-corner models (minimum RC) give up to 20% less. The Liberty models give each pin's
+``lane_sysref`` reaches a repair buffer over a long wire. The largest input capacitances of run 41 in the slow-corner
+models (maximum RC) are ``lane_sysref`` (125 fF), ``core_clk`` (44 fF), ``core_rst_n`` (29 fF), ``res_i[9]`` (29 fF)
+and ``res_i[7]`` (28 fF). The fast-corner models (minimum RC) give up to 20% less. The Liberty models give each pin's
 capacitance.
 
 3 Clocks
@@ -128,28 +129,28 @@ Clock               Functional  Shift    Setup
 ==================  ==========  =======  ===========
 
 The insertion delay of each clock is the arrival of its rising edge at the registers and SRAM clock pins, measured from
-the clock pin without derates. The figures of run 40's final database (release 1.4) are given below, at the slow and
+the clock pin without derates. The figures of run 41's final database (release 1.5) are given below, at the slow and
 fast corners with the nominal extraction, as the project's clock report measured them. The targets are 2.7 ns insertion
 and 0.6 ns skew for ``core_clk``, and 2.7 ns and 0.5 ns for the lane clocks. Every clock meets them at both corners.
 
 ==============  =======================  ==========  =======================  ==========
 Clock           Slow: min / mean / max   Slow skew   Fast: min / mean / max   Fast skew
 ==============  =======================  ==========  =======================  ==========
-``core_clk``    1.711 / 1.853 / 2.196    0.485       0.798 / 0.898 / 1.139    0.341
-``lane_clk0``   0.665 / 0.738 / 0.823    0.158       0.302 / 0.340 / 0.377    0.075
-``lane_clk1``   0.655 / 0.734 / 0.815    0.161       0.296 / 0.338 / 0.374    0.079
-``lane_clk2``   0.640 / 0.733 / 0.822    0.182       0.293 / 0.337 / 0.377    0.084
-``lane_clk3``   0.665 / 0.735 / 0.813    0.148       0.300 / 0.335 / 0.369    0.069
-``ring_clk``    0.615 / 0.741 / 0.831    0.217       0.310 / 0.370 / 0.412    0.102
+``core_clk``    1.714 / 1.854 / 2.176    0.461       0.798 / 0.899 / 1.128    0.330
+``lane_clk0``   0.666 / 0.739 / 0.822    0.156       0.301 / 0.340 / 0.376    0.075
+``lane_clk1``   0.654 / 0.734 / 0.821    0.167       0.296 / 0.338 / 0.377    0.081
+``lane_clk2``   0.639 / 0.733 / 0.821    0.182       0.295 / 0.337 / 0.376    0.082
+``lane_clk3``   0.665 / 0.736 / 0.811    0.146       0.301 / 0.336 / 0.370    0.069
+``ring_clk``    0.618 / 0.744 / 0.834    0.216       0.311 / 0.372 / 0.415    0.103
 ==============  =======================  ==========  =======================  ==========
 
-The earliest core sink is a hop counter register of the link (``link_align.hop_cycle[0]``, 1.711 ns) and the latest a
-register of the engine's first delay line (``fft.delay_0``, 2.196 ns), beside the fft_dl0 macro in the west half. The
-chip's receive front end balances against the mean arrival of 1.853 ns. The port registers lie within 0.328 ns of the
-mean at the slow corner in the sign-off command's timing (``clocks``), which reads a mean of 1.884 ns.
+The earliest core sink is a hop counter register of the link (``link_align.hop_cycle[0]``, 1.714 ns) and the latest a
+register of the engine's first delay line (``fft.delay_0``, 2.176 ns), beside the fft_dl0 macro in the west half. The
+chip's receive front end balances against the mean arrival of 1.854 ns. The port registers lie within 0.303 ns of the
+mean at the slow corner in the sign-off command's timing (``clocks``), which reads a mean of 1.885 ns.
 
-The nine SRAMs hang on the register tree. Their clock pins lie between 0.058 ns ahead of (``ref_bins``) and 0.054 ns
-after (``fft_dl0`` port A) the mean register arrival at the slow corner, and between 0.033 ns ahead and 0.041 ns after
+The nine SRAMs hang on the register tree. Their clock pins lie between 0.059 ns ahead of (``ref_bins``) and 0.037 ns
+after (``fft_dl0`` port A) the mean register arrival at the slow corner, and between 0.034 ns ahead and 0.031 ns after
 it at the fast corner.
 
 4 Resets
@@ -200,7 +201,7 @@ cancellation strobes and samples of the two hops after it are not defined.
 After every core reset a pulse must be sent before the link is enabled. The four elastic buffers are then released
 together at the first RELEASE phase of the counter after the first lane became active, provided that CONTROL.link_enable
 is 1 and every lane is active and has buffered a word. The latency from the transmitter to the DAC path then varies by
-less than one core cycle (restart report of run 40's RTL simulation, ``+test=restart``: 83 cycles in each of 20
+less than one core cycle (restart report of run 41's RTL simulation, ``+test=restart``: 83 cycles in each of 20
 restarts, spread 0). A lane that is not ready at that phase sets STATUS.late_lane. A RELEASE phase that passes without a
 release, whatever the cause, makes the link wait for a new ILAS on every lane, and so does a stop of the link (Interface
 Specification, section 3.4). The block has no SYNC~ output, so firmware has the transmitter send CGS and a new ILAS
@@ -271,7 +272,7 @@ shapes, because every strap is given both at its full length and as a 4.0 by 1.6
 south edges. The block has no other TopMetal1 shape and leaves TopMetal2 free, so the chip's TopMetal2 grid should
 connect to every strap wherever it crosses one.
 
-The static IR drop of run 40 is 0.195% (2.34 mV) on the worse rail (VDD) and 1.64 mV on VSS, at 143.7 mW, the power of
+The static IR drop of run 41 is 0.194% (2.32 mV) on the worse rail (VDD) and 1.67 mV on VSS, at 143.8 mW, the power of
 the testbench's workload run at the typical corner. This figure is an estimate in one respect: the analysis holds every
 TopMetal1 strap at the supply along its whole length. The drop of the chip's own grid down to the straps adds to it, and
 the two together must stay within the specification's 3% limit.
@@ -283,7 +284,7 @@ Every register is a scan flip-flop on one of 13 chains, and no chain crosses a c
 (``test_mode`` = 1, static) the reset synchronizers pass the reset pins straight to the flip-flops and every clock gate
 is open. With ``scan_en`` = 1 all six clocks shift at 25 MHz (40 ns), and the tester holds every reset released. Each
 ``scan_in`` and ``scan_out`` has 12 ns each way against its chain's clock, counted from the mean register arrival. In
-functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 40's final netlist are listed
+functional mode (``test_mode`` = 0, ``scan_en`` = 0) ``scan_out`` is 0. The chains of run 41's final netlist are listed
 below (12,815 flip-flops). Every chain was shifted in simulation, and its simulated length equals the database's.
 
 =========  ==============  =================================
@@ -300,18 +301,18 @@ Chains     Clock           Length (flip-flops)
 
 ``make views`` builds the views below from the final database into the flow's work folder (``views``). The LEF and the
 four Liberty models are also committed in ``views/`` at the top of the project, and sign-off compares them with the ones
-just built. Sizes are those of run 40.
+just built. Sizes are those of run 41.
 
 =======================  ========  ====================================================================================
 View                     Size      Content, and what it leaves out
 =======================  ========  ====================================================================================
-``sobralia.gds``         126.0 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
+``sobralia.gds``         126.2 MB  The routed block with fill cells, merged with the kit's cell and SRAM layouts. It
                                    has no metal density fill and no seal ring.
 ``sobralia.v``           20.3 MB   Gate-level netlist of every instance, fill cells (``sg13g2_fill_1``,
                                    ``sg13g2_fill_2``) and antenna diodes (``sg13g2_antennanp``) included. It has no
                                    supply connections.
-``sobralia_logic.v``     15.1 MB   The same netlist without those physical-only cells (149,990 fill cells and 377
-                                   diodes in run 40). The kit has no tap or end cells, and the flow places no decap.
+``sobralia_logic.v``     15.1 MB   The same netlist without those physical-only cells (149,306 fill cells and 801
+                                   diodes in run 41). The kit has no tap or end cells, and the flow places no decap.
 ``sobralia.lef``         56 kB     Outline, signal pins on their edges and layers, VDD and VSS on TopMetal1, and
                                    obstructions over the whole block on Metal1 to Metal5. TopMetal1 is open between the
                                    straps and TopMetal2 is free. It has no antenna data, so the chip must put an
@@ -324,11 +325,11 @@ View                     Size      Content, and what it leaves out
                                    derates, clock uncertainty, internal paths, and power. Its setup and hold are
                                    single values, timed with an ``sg13g2_buf_4`` at every input (section 10), and one
                                    clock-to-output table serves both the earliest and the latest arrival.
-``sobralia.spef``        116.9 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
+``sobralia.spef``        117.1 MB  Parasitics of every net, extracted with the kit's rules. The kit calibrates one
                                    extraction corner, nominal, and the flow's rule file is the same one, so the slow,
                                    typical and fast corners share this extraction. The typical corner uses it as it
                                    is.
-``sobralia_max.spef``,   116.9 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
+``sobralia_max.spef``,   117.1 MB  The same extraction with every capacitance scaled by 1.12 and 0.88, as sign-off
 ``sobralia_min.spef``    each      derives maximum and minimum RC from it. The slow and fast corners use them. They are
                                    estimates, since the kit's own corner rules are uncalibrated.
 ``sobralia_func.sdc``,   10 kB     The block's constraints as signed off. They source the sign-off command's
@@ -349,7 +350,7 @@ model's load tables add. The delay of that driver into the pin's capacitance, ta
 out of every setup, hold, clock-to-output and insertion arc, because a timer at the top adds it in front of the model.
 The arcs therefore hold for inputs driven as the specification's ports are. The transitions that this gives at the
 pins are listed below in ps (20% to 80%, rise / fall), as measured on run 8's final database. They were not measured
-again on run 40, whose input pins are lighter (section 2).
+again on run 41, whose input pins are lighter (section 2).
 
 ==============================  =====================  =====================
 Pins                            Slow, maximum RC       Fast, minimum RC
@@ -364,43 +365,43 @@ resets                          34 to 69 / 28 to 58    14 to 26 / 12 to 21
 ==============================  =====================  =====================
 
 A stronger or weaker driver shifts the arcs most at ``lane_sysref``, which has no buffer of its own at the pin and the
-longest input wire (124 fF in run 40). The model carries the specification driver's extra delay into that wire (19 ps
+longest input wire (125 fF in run 41). The model carries the specification driver's extra delay into that wire (19 ps
 at slow and 14 ps at fast on run 8's 162 fF).
 
 Each model was compared, port by port, with OpenSTA on the block itself at the same corner, with the same SPEF (``make
 model-check``). Both sides had every port driven by an ``sg13g2_buf_4``, a 20 fF load, zero port delays, no uncertainty
 and no derates. A port fails when the model lies more than 3% of the block's figure, or 10 ps where that is larger, from
-the block. The worst figure of each group in run 40 is given below in ns (block / model), with the worst port's
-difference over both corners and modes (``runs/run40_model_check.txt``). The shift models agree with the func models
+the block. The worst figure of each group in run 41 is given below in ns (block / model), with the worst port's
+difference over both corners and modes (``runs/run41_model_check.txt``). The shift models agree with the func models
 on the functional ports, and the scan outputs are timed in shift only.
 
 =================  ==========  =================  =================  ===============  =======
 Group              Figure      Slow               Fast               Worst port       Result
 =================  ==========  =================  =================  ===============  =======
-lanes              setup       -0.139 / -0.137    -0.091 / -0.091    +1 ps            passes
-lanes              hold        0.338 / 0.337      0.180 / 0.179      -1 ps            passes
-link reference     setup       0.881 / 0.877      0.198 / 0.197      -4 ps            passes
-link reference     hold        1.059 / 1.064      0.529 / 0.531      +5 ps            passes
-residual in        setup       -0.673 / -0.672    -0.390 / -0.389    +3 ps            passes
-residual in        hold        0.971 / 0.970      0.501 / 0.500      -3 ps            passes
-cancellation out   c2q max     2.765 / 2.762      1.249 / 1.248      -3 ps            passes
-cancellation out   c2q min     2.467 / 2.464      1.104 / 1.102      -3 ps            passes
-DAC path           c2q max     4.714 / 4.707      1.988 / 1.984      -18 ps           passes
-DAC path           c2q min     2.944 / 2.940      1.307 / 1.304      -18 ps           passes
-analog canceller   c2q max     3.806 / 3.798      1.539 / 1.533      -11 ps           passes
-analog canceller   c2q min     2.699 / 2.692      1.167 / 1.161      -11 ps           passes
-ring               setup       0.164 / 0.165      -0.017 / -0.017    +1 ps            passes
-ring               hold        0.068 / 0.067      0.093 / 0.092      -1 ps            passes
-ring               c2q max     2.230 / 2.228      0.861 / 0.860      -2 ps            passes
-ring               c2q min     1.553 / 1.551      0.640 / 0.639      -2 ps            passes
-scan               setup       0.752 / 0.753      0.226 / 0.226      +3 ps            passes
-scan               hold        0.973 / 0.971      0.519 / 0.518      -3 ps            passes
-scan (shift)       c2q max     3.937 / 3.934      1.624 / 1.622      -3 ps            passes
-scan (shift)       c2q min     1.786 / 1.784      0.717 / 0.717      -3 ps            passes
+lanes              setup       -0.117 / -0.116    -0.092 / -0.092    +1 ps            passes
+lanes              hold        0.351 / 0.350      0.184 / 0.183      -1 ps            passes
+link reference     setup       0.882 / 0.878      0.199 / 0.198      -4 ps            passes
+link reference     hold        1.052 / 1.057      0.524 / 0.525      +5 ps            passes
+residual in        setup       -0.668 / -0.667    -0.387 / -0.386    +3 ps            passes
+residual in        hold        1.051 / 1.049      0.531 / 0.530      -2 ps            passes
+cancellation out   c2q max     2.792 / 2.789      1.265 / 1.263      -3 ps            passes
+cancellation out   c2q min     2.453 / 2.450      1.098 / 1.096      -3 ps            passes
+DAC path           c2q max     4.700 / 4.692      1.983 / 1.979      -17 ps           passes
+DAC path           c2q min     2.957 / 2.953      1.316 / 1.313      -17 ps           passes
+analog canceller   c2q max     3.881 / 3.873      1.564 / 1.558      -10 ps           passes
+analog canceller   c2q min     2.662 / 2.654      1.155 / 1.149      -9 ps            passes
+ring               setup       0.129 / 0.130      -0.027 / -0.027    +1 ps            passes
+ring               hold        0.086 / 0.085      0.096 / 0.096      -1 ps            passes
+ring               c2q max     2.347 / 2.345      0.901 / 0.900      -2 ps            passes
+ring               c2q min     1.473 / 1.472      0.616 / 0.615      -2 ps            passes
+scan               setup       0.754 / 0.755      0.227 / 0.227      +3 ps            passes
+scan               hold        0.991 / 0.988      0.523 / 0.522      -3 ps            passes
+scan (shift)       c2q max     3.940 / 3.936      1.626 / 1.625      -3 ps            passes
+scan (shift)       c2q min     1.795 / 1.794      0.721 / 0.720      -3 ps            passes
 =================  ==========  =================  =================  ===============  =======
 
 All 76 rows pass. The worst disagreement is the clock-to-output delay of the DAC path at the fast corner (``dac_q[3]``,
-1.492 ns in the block and 1.474 ns in the model, 18 ps or 1.2% apart). The DAC path and tap outputs are modelled up to
-18 ps early. In run 9 this was traced to repair buffers that drive 90 to 110 fF of wire to those pins, which a Liberty
+1.485 ns in the block and 1.468 ns in the model, 17 ps or 1.2% apart). The DAC path and tap outputs are modelled up to
+17 ps early. In run 9 this was traced to repair buffers that drive 90 to 110 fF of wire to those pins, which a Liberty
 model can only take as a lumped load.
 The check does not compare the clock insertion arcs.

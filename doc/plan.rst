@@ -608,7 +608,8 @@ gaps. Project scripts cover the scan shift through every chain, a four-state sim
 unknown after reset, the flat clock insertion and skew of every tree, the Gray-bus report, and the antenna ratios of
 the final GDS. The last runs a copy of the kit's antenna deck in which a diode or driver protects a net only from the
 layer that joins it, and it reads the metal and gates inside the SRAMs, which the sign-off command's antenna check does
-not. A metal ratio up to 220 against the limit of 200 stands, and any other item fails. In CI,
+not. Because the copy is stricter than the kit's deck, a metal ratio up to 220 against the limit of 200 stands, and any
+other item fails. In CI,
 ``make flow-check`` fails on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply, ``make floorplan-check`` holds the placed design to the floorplan and scan rules of this plan, and
 ``make early`` runs the sign-off command's early checks on the placed database.
